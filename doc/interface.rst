@@ -187,9 +187,16 @@ show the reset values once they have crossed.
 
 A ring reset (``ring_rst_n``) returns the ring node's registers to their reset
 values and drops a pending commit. While it lasts, flits are neither accepted
-nor forwarded and ``ring_out_valid`` is low. After the release, the node
-commits its reset values, and a flit in the first cycle is handled. The core
-keeps running through a ring reset.
+nor forwarded and ``ring_out_valid`` is low. The release passes the node's
+two-stage reset synchronizer, so the reset ends for the node at the second
+rising ``ring_clk`` edge after ``ring_rst_n`` rises. A flit sampled at that
+edge or earlier is dropped, and one sampled at the next edge, the first cycle
+after the reset ends, is handled. The node then commits its reset values. The
+core keeps running through a ring reset.
+
+Likewise the core's reset ends at the second rising ``clk`` edge after
+``rst_n`` rises. ``s_luma_tready`` and ``s_bvec_tready`` rise in the first
+cycle after that, so no beat transfers while the core is in reset.
 
 Partition ports
 ---------------

@@ -338,8 +338,10 @@ running.
 While the core is in reset, ``s_luma_tready`` and ``s_bvec_tready`` are low
 and ``m_vout_tvalid`` is low. After the release, luma beats are dropped up to
 the next ``tuser``, and the ring node is asked to commit. While the ring node
-is in reset it accepts and forwards no flit. After its release it handles a
-flit in the first cycle.
+is in reset it accepts and forwards no flit. A reset ends for its domain at
+the second rising edge after the reset input rises, and an access in the
+first cycle after that is handled (the interface description gives the exact
+edges).
 
 In ``func``, ``scan_en`` and ``test_mode`` are 0. In ``shift`` both are 1 and
 both clocks run at 25 MHz from the tester. While ``scan_en`` is high, every
