@@ -1,0 +1,1463 @@
+// Top-level testbench of mvu_top, checked against the reference model at the ports
+
+module mvu_tb;
+    import mvu_ref_pkg::*;
+
+    localparam int LINE_BEATS = FRAME_WIDTH / 2;
+    localparam int ROW_BEATS = STRIPE_WIDTH;
+    localparam int FRAME_N_LAG = 8;
+    localparam longint LATENCY = 9600;
+    localparam logic [5:0] NODE = 6'h01;
+
+    // register map
+    localparam logic [7:0] PENALTY_BASE = 8'h00;
+    localparam logic [7:0] FRAME_ROWS = 8'h10;
+    localparam logic [7:0] CONTROL = 8'h11;
+    localparam logic [7:0] STATUS = 8'h12;
+    localparam logic [7:0] TOP_FLAGS = 8'h13;
+    localparam logic [7:0] STRIPE_FLAGS = 8'h14;
+    localparam logic [7:0] SNAP_ACK = 8'h15;
+    localparam logic [7:0] HIST_BASE = 8'h20;
+
+    localparam logic [15:0] COMMIT = 16'h0001;
+    localparam logic [15:0] CLEAR_FLAGS = 16'h0002;
+    localparam logic [15:0] PENDING = 16'h0001;
+    localparam logic [15:0] SNAP_VALID = 16'h0002;
+    localparam logic [15:0] NEED_COMMIT = 16'h0004;
+
+    localparam int DONE = 0;
+    localparam int REFUSED = 1;
+    localparam int NOT_WRITABLE = 2;
+    localparam int ANY_STATUS = -1;
+
+    typedef logic [13:0] table_t[PENALTY_ENTRIES];
+
+    // clocks
+    real clk_period = 8.474;
+    real ring_period = 40.0;
+    logic clk = 1'b0;
+    logic ring_clk = 1'b0;
+    longint cycle = 0;
+    longint ring_cycle = 0;
+
+    // The core clock period is only known at run time, from +period_ns.
+    /* verilator lint_off ZERODLY */
+    initial begin
+        void'($value$plusargs("period_ns=%f", clk_period));
+        forever #(clk_period / 2.0) clk = ~clk;
+    end
+    /* verilator lint_on ZERODLY */
+
+    // The ring clock starts at an odd offset so that its edges drift against the core clock.
+    initial begin
+        #7.3;
+        forever #(ring_period / 2.0) ring_clk = ~ring_clk;
+    end
+
+    always @(posedge clk) cycle <= cycle + 1;
+    always @(posedge ring_clk) ring_cycle <= ring_cycle + 1;
+
+    // design
+    logic        rst_n = 1'b0;
+    logic        ring_rst_n = 1'b0;
+    logic [31:0] s_luma_tdata = '0;
+    logic        s_luma_tvalid = 1'b0;
+    logic        s_luma_tuser = 1'b0;
+    logic        s_luma_tlast = 1'b0;
+    wire         s_luma_tready;
+    logic [31:0] s_bvec_tdata = '0;
+    logic        s_bvec_tvalid = 1'b0;
+    logic        s_bvec_tuser = 1'b0;
+    logic        s_bvec_tlast = 1'b0;
+    wire         s_bvec_tready;
+    wire  [63:0] m_vout_tdata;
+    wire         m_vout_tvalid;
+    logic        m_vout_tready = 1'b1;
+    wire         m_vout_tuser;
+    wire         m_vout_tlast;
+    logic [15:0] ring_in_data = '0;
+    logic        ring_in_valid = 1'b0;
+    wire  [15:0] ring_out_data;
+    wire         ring_out_valid;
+    logic        scan_en = 1'b0;
+    logic        test_mode = 1'b0;
+    logic [18:0] scan_in = '0;
+    wire  [18:0] scan_out;
+
+    mvu_top dut (
+        .clk            (clk),
+        .rst_n          (rst_n),
+        .ring_clk       (ring_clk),
+        .ring_rst_n     (ring_rst_n),
+        .s_luma_tdata   (s_luma_tdata),
+        .s_luma_tvalid  (s_luma_tvalid),
+        .s_luma_tready  (s_luma_tready),
+        .s_luma_tuser   (s_luma_tuser),
+        .s_luma_tlast   (s_luma_tlast),
+        .s_bvec_tdata   (s_bvec_tdata),
+        .s_bvec_tvalid  (s_bvec_tvalid),
+        .s_bvec_tready  (s_bvec_tready),
+        .s_bvec_tuser   (s_bvec_tuser),
+        .s_bvec_tlast   (s_bvec_tlast),
+        .m_vout_tdata   (m_vout_tdata),
+        .m_vout_tvalid  (m_vout_tvalid),
+        .m_vout_tready  (m_vout_tready),
+        .m_vout_tuser   (m_vout_tuser),
+        .m_vout_tlast   (m_vout_tlast),
+        .ring_in_data   (ring_in_data),
+        .ring_in_valid  (ring_in_valid),
+        .ring_out_data  (ring_out_data),
+        .ring_out_valid (ring_out_valid),
+        .scan_en        (scan_en),
+        .test_mode      (test_mode),
+        .scan_in        (scan_in),
+        .scan_out       (scan_out)
+    );
+
+    // verdict
+    int errors = 0;
+    string test_name = "workload";
+
+    function automatic void fail(string message);
+        errors++;
+        if (errors <= 25) $display("ERROR %s at %0.3f ns (cycle %0d): %s", test_name, $realtime, cycle, message);
+    endfunction
+
+    task automatic finish_run();
+        if (errors == 0) $display("BENCH PASS");
+        else $display("BENCH FAIL: %0d errors in %s", errors, test_name);
+        $finish;
+    endtask
+
+    // Stimulus comes from a generator of its own, so that a run repeats exactly
+    // whatever seed the simulator is given.
+    int unsigned random_state = 32'h2545_f491;
+    int unsigned gap_random_state = 32'h9e37_79b9;
+
+    function automatic int unsigned shuffle(int unsigned state);
+        state ^= state << 13;
+        state ^= state >> 17;
+        state ^= state << 5;
+        return state;
+    endfunction
+
+    function automatic int unsigned random_word();
+        random_state = shuffle(random_state);
+        return random_state;
+    endfunction
+
+    function automatic int random_between(int low, int high);
+        return low + int'(random_word() % $unsigned(high - low + 1));
+    endfunction
+
+    function automatic int limit_byte(int value);
+        return clamp(value, 0, 255);
+    endfunction
+
+    // frame jobs
+    // One job is one luma frame with its vector frame and the output frame
+    // that the model expects from them.
+    class frame_job;
+        int id;
+        int rows;
+        int periods;
+        int checked_rows;
+        mvu_ref_frame model;
+        result_t results[];
+        histogram_t histogram;
+        int gap_before[int];
+        int wrong_tlast_period = -1;
+        int vector_beats;
+        int vector_gap_percent = 0;
+        int vector_wrong_tlast = -1;
+        bit lane_skipped[int];
+        bit luma_started;
+        bit luma_done;
+        bit aborted;
+        longint tuser_cycle;
+        longint luma_beats_done;
+        int rows_started;
+        int rows_out;
+
+        function new(int frame_id, int frame_rows);
+            id = frame_id;
+            rows = frame_rows;
+            periods = frame_rows + FRAME_N_LAG;
+            checked_rows = frame_rows;
+            model = new(frame_rows);
+            vector_beats = BLOCK_COLUMNS * model.block_rows();
+        endfunction
+
+        function void set_penalty(table_t penalty);
+            foreach (penalty[i]) model.penalty[i] = penalty[i];
+        endfunction
+
+        function void evaluate();
+            model.evaluate(results, checked_rows);
+            if (checked_rows == rows) histogram_of(results, histogram);
+        endfunction
+
+        // Lanes that carry no row of this frame get a pattern of their own, which the design must ignore.
+        function logic [31:0] luma_word(int beat);
+            int period = beat / LINE_BEATS;
+            int column = 2 * (beat % LINE_BEATS);
+            logic [15:0] next_pair;
+            logic [15:0] current_pair;
+            next_pair = 16'(beat * 40503 + 7);
+            current_pair = 16'(beat * 9973 + 3);
+            if (period < rows) begin
+                next_pair = {model.next[period * FRAME_WIDTH + column + 1], model.next[period * FRAME_WIDTH + column]};
+            end
+            if (period >= FRAME_N_LAG) begin
+                int row = period - FRAME_N_LAG;
+                current_pair = {model.current[row * FRAME_WIDTH + column + 1], model.current[row * FRAME_WIDTH + column]};
+            end
+            return {current_pair, next_pair};
+        endfunction
+
+        function bit luma_last(int beat);
+            int period = beat / LINE_BEATS;
+            int position = beat % LINE_BEATS;
+            if (period == wrong_tlast_period) return position == LINE_BEATS - 2;
+            return position == LINE_BEATS - 1;
+        endfunction
+
+        function bit vector_last(int beat);
+            if (beat == vector_wrong_tlast) return 1'b1;
+            return beat % BLOCK_COLUMNS == BLOCK_COLUMNS - 1;
+        endfunction
+
+        function logic [63:0] output_word(int row, int beat);
+            logic [63:0] word = '0;
+            if (row < checked_rows) begin
+                for (int lane = 0; lane < STRIPES; lane++) begin
+                    result_t result = results[row * FRAME_WIDTH + lane * STRIPE_WIDTH + beat];
+                    word[16 * lane +: 16] = {result.dy, result.dx};
+                end
+            end
+            return word;
+        endfunction
+
+        function logic [63:0] output_mask(int row);
+            logic [63:0] mask = '0;
+            if (row < checked_rows) begin
+                for (int lane = 0; lane < STRIPES; lane++) begin
+                    if (!lane_skipped.exists(row * STRIPES + lane)) mask[16 * lane +: 16] = 16'hffff;
+                end
+            end
+            return mask;
+        endfunction
+
+        function bit outputs_done();
+            return luma_done && rows_out == rows_started;
+        endfunction
+    endclass
+
+    class vector_job;
+        block_t blocks[];
+        int beats;
+        frame_job owner;
+        frame_job after;
+        int gap_percent;
+        bit continues;
+        bit started;
+        bit done;
+        longint first_cycle;
+        int stalls;
+    endclass
+
+    class row_job;
+        frame_job frame;
+        int row;
+        longint input_cycle;
+        int beats_done;
+        longint first_output;
+
+        function new(frame_job owner, int frame_row, longint started);
+            frame = owner;
+            row = frame_row;
+            input_cycle = started;
+        endfunction
+    endclass
+
+    class stall_window;
+        longint first;
+        longint last;
+        bit lossy;
+        bit resolved;
+    endclass
+
+    typedef struct {
+        longint      when;
+        logic [63:0] data;
+        logic        user;
+        logic        last;
+    } seen_beat_t;
+
+    // content
+    function automatic void fill_random(frame_job frame, int filled_rows);
+        for (int index = 0; index < filled_rows * FRAME_WIDTH; index++) begin
+            frame.model.current[index] = 8'(random_word());
+            frame.model.next[index] = 8'(random_word());
+        end
+    endfunction
+
+    function automatic int block_mean(frame_job frame, int column, int row);
+        int sum = 0;
+        for (int y = 0; y < BLOCK_SIZE; y++) begin
+            for (int x = 0; x < BLOCK_SIZE; x++) begin
+                sum += frame.model.luma_current(column * BLOCK_SIZE + x, row * BLOCK_SIZE + y);
+            end
+        end
+        return sum / (BLOCK_SIZE * BLOCK_SIZE);
+    endfunction
+
+    function automatic block_t make_block(int dx, int dy, int mean);
+        block_t block;
+        block.unused = 8'(random_word());
+        block.mean = 8'(limit_byte(mean));
+        block.dx = 8'(dx);
+        block.dy = 8'(dy);
+        return block;
+    endfunction
+
+    // Frame n+1 is frame n moved by a motion of its own in each 240-column
+    // region, plus noise, and most block vectors follow that motion.
+    function automatic void fill_motion(frame_job frame, frame_job earlier, int filled_rows);
+        int motion_x[8];
+        int motion_y[8];
+        foreach (motion_x[i]) begin
+            motion_x[i] = random_between(-12, 12);
+            motion_y[i] = random_between(-3, 3);
+        end
+        for (int index = 0; index < filled_rows * FRAME_WIDTH; index++) begin
+            if (earlier != null && earlier.rows == frame.rows) frame.model.current[index] = earlier.model.next[index];
+            else frame.model.current[index] = 8'(random_word());
+        end
+        for (int y = 0; y < filled_rows; y++) begin
+            for (int x = 0; x < FRAME_WIDTH; x++) begin
+                int region = x / 240;
+                int moved = frame.model.luma_current(x - motion_x[region], y - motion_y[region]);
+                frame.model.next[y * FRAME_WIDTH + x] = 8'(limit_byte(moved + random_between(-4, 4)));
+            end
+        end
+        for (int row = 0; row < filled_rows / BLOCK_SIZE; row++) begin
+            for (int column = 0; column < BLOCK_COLUMNS; column++) begin
+                int region = (column * BLOCK_SIZE + 4) / 240;
+                int dx = motion_x[region];
+                int dy = motion_y[region];
+                int pick = random_between(0, 99);
+                if (pick < 12) begin
+                    dx = random_between(-30, 30);
+                    dy = random_between(-6, 6);
+                end else if (pick < 16) begin
+                    dx += random_between(-1, 1);
+                    dy += random_between(-1, 1);
+                end else if (pick < 18) begin
+                    dx = random_between(97, 127);
+                end
+                frame.model.blocks[row * BLOCK_COLUMNS + column] =
+                    make_block(dx, dy, block_mean(frame, column, row) + random_between(-40, 40));
+            end
+        end
+    endfunction
+
+    function automatic void set_all_blocks(frame_job frame, int dx, int dy);
+        foreach (frame.model.blocks[i]) frame.model.blocks[i] = make_block(dx, dy, random_between(0, 255));
+    endfunction
+
+    function automatic void set_random_blocks(frame_job frame);
+        foreach (frame.model.blocks[i]) begin
+            frame.model.blocks[i] = make_block(random_between(-RANGE_X, RANGE_X), random_between(-RANGE_Y, RANGE_Y), random_between(0, 255));
+        end
+    endfunction
+
+    // luma source
+    frame_job luma_jobs[$];
+    frame_job luma_frame;
+    int luma_beat;
+    int luma_idle = 0;
+    bit luma_gap_taken;
+    bit luma_synced = 1'b0;
+
+    always @(negedge clk) drive_luma();
+
+    function automatic void drive_luma();
+        if (luma_frame == null && luma_jobs.size() > 0) begin
+            luma_frame = luma_jobs.pop_front();
+            luma_beat = 0;
+            luma_gap_taken = 1'b0;
+        end
+        if (luma_frame == null) begin
+            s_luma_tvalid = 1'b0;
+            return;
+        end
+        if (luma_idle == 0 && !luma_gap_taken && luma_frame.gap_before.exists(luma_beat)) begin
+            luma_idle = luma_frame.gap_before[luma_beat];
+            luma_gap_taken = 1'b1;
+        end
+        if (luma_idle > 0) begin
+            luma_idle--;
+            s_luma_tvalid = 1'b0;
+            return;
+        end
+        s_luma_tvalid = 1'b1;
+        s_luma_tdata = luma_frame.luma_word(luma_beat);
+        s_luma_tuser = luma_beat == 0;
+        s_luma_tlast = luma_frame.luma_last(luma_beat);
+        if (s_luma_tready) begin
+            luma_transferred(luma_frame, luma_beat, cycle + 1);
+            luma_beat++;
+            luma_gap_taken = 1'b0;
+            if (luma_beat >= luma_frame.periods * LINE_BEATS) begin
+                luma_frame.luma_done = 1'b1;
+                luma_frame = null;
+            end
+        end
+    endfunction
+
+    // output rows expected, oldest first
+    row_job expected_rows[$];
+
+    function automatic void luma_transferred(frame_job frame, int beat, longint when);
+        int period = beat / LINE_BEATS;
+        frame.luma_beats_done++;
+        if (beat == 0) begin
+            luma_synced = 1'b1;
+            frame.luma_started = 1'b1;
+            frame.tuser_cycle = when;
+        end
+        if (!luma_synced || frame.aborted) return;
+        if (beat % LINE_BEATS == 0 && period < frame.rows) begin
+            row_job row = new(frame, period, when);
+            frame.rows_started++;
+            expected_rows.push_back(row);
+        end
+    endfunction
+
+    // vector source
+    vector_job vector_jobs[$];
+    vector_job vector_current;
+    int vector_beat;
+    int vector_idle = 0;
+    bit vector_gap_taken;
+
+    always @(negedge clk) drive_vectors();
+
+    function automatic bit vector_may_start(vector_job job);
+        return job.after == null || (job.after.luma_started && job.after.tuser_cycle <= cycle);
+    endfunction
+
+    function automatic void drive_vectors();
+        block_t block;
+        if (vector_current == null && vector_jobs.size() > 0 && vector_may_start(vector_jobs[0])) begin
+            vector_current = vector_jobs.pop_front();
+            vector_beat = 0;
+            vector_gap_taken = 1'b0;
+        end
+        if (vector_current == null) begin
+            s_bvec_tvalid = 1'b0;
+            return;
+        end
+        if (vector_idle == 0 && !vector_gap_taken && vector_current.gap_percent > 0) begin
+            gap_random_state = shuffle(gap_random_state);
+            vector_gap_taken = 1'b1;
+            if (gap_random_state % 100 < vector_current.gap_percent) vector_idle = 1 + int'((gap_random_state >> 8) % 6);
+        end
+        if (vector_idle > 0) begin
+            vector_idle--;
+            s_bvec_tvalid = 1'b0;
+            return;
+        end
+        block = vector_current.blocks[vector_beat];
+        s_bvec_tvalid = 1'b1;
+        s_bvec_tdata = block;
+        s_bvec_tuser = vector_beat == 0 && !vector_current.continues;
+        s_bvec_tlast = vector_current.owner != null ? vector_current.owner.vector_last(vector_beat)
+                                                    : vector_beat % BLOCK_COLUMNS == BLOCK_COLUMNS - 1;
+        if (!s_bvec_tready) begin
+            vector_current.stalls++;
+            return;
+        end
+        if (vector_beat == 0) begin
+            vector_current.started = 1'b1;
+            vector_current.first_cycle = cycle + 1;
+        end
+        vector_beat++;
+        vector_gap_taken = 1'b0;
+        if (vector_beat >= vector_current.beats) begin
+            vector_current.done = 1'b1;
+            vector_current = null;
+        end
+    endfunction
+
+    function automatic vector_job vectors_of(frame_job frame);
+        vector_job job = new;
+        job.blocks = frame.model.blocks;
+        job.beats = frame.vector_beats;
+        job.owner = frame;
+        job.after = frame;
+        job.gap_percent = frame.vector_gap_percent;
+        return job;
+    endfunction
+
+    function automatic vector_job stray_vectors(int block_rows);
+        vector_job job = new;
+        job.blocks = new[BLOCK_COLUMNS * block_rows];
+        foreach (job.blocks[i]) job.blocks[i] = make_block(random_between(-20, 20), random_between(-5, 5), random_between(0, 255));
+        job.beats = BLOCK_COLUMNS * block_rows;
+        return job;
+    endfunction
+
+    // output check
+    stall_window stalls[$];
+    int lost_beats = 0;
+    longint row_span_cycles = 0;
+    longint row_span_beats = 0;
+    longint worst_latency = LATENCY;
+    int rows_checked = 0;
+
+    function automatic bit stalled(longint when);
+        foreach (stalls[i]) begin
+            if (when >= stalls[i].first && when <= stalls[i].last) return 1'b1;
+        end
+        return 1'b0;
+    endfunction
+
+    // After a stall the FIFO drains, so a beat may leave late until it has caught up.
+    function automatic bit lateness_allowed(longint nominal, longint when);
+        foreach (stalls[i]) begin
+            if (nominal >= stalls[i].first - 10 && nominal <= stalls[i].last + 40 && when <= stalls[i].last + 16) return 1'b1;
+        end
+        return 1'b0;
+    endfunction
+
+    logic        held_valid = 1'b0;
+    logic [65:0] held_beat;
+
+    always @(negedge clk) watch_output();
+
+    function automatic void watch_output();
+        if (held_valid && rst_n && (m_vout_tvalid !== 1'b1 || {m_vout_tuser, m_vout_tlast, m_vout_tdata} !== held_beat)) begin
+            fail("an output beat changed while m_vout_tready was low");
+        end
+        m_vout_tready = !stalled(cycle + 1);
+        held_valid = m_vout_tvalid === 1'b1 && !m_vout_tready;
+        held_beat = {m_vout_tuser, m_vout_tlast, m_vout_tdata};
+        if (!rst_n) begin
+            if (s_luma_tready !== 1'b0) fail("s_luma_tready is not low during the core reset");
+            if (s_bvec_tready !== 1'b0) fail("s_bvec_tready is not low during the core reset");
+            if (m_vout_tvalid !== 1'b0) fail("m_vout_tvalid is not low during the core reset");
+            return;
+        end
+        if (m_vout_tvalid === 1'b1 && m_vout_tready) output_transferred(cycle + 1);
+    endfunction
+
+    function automatic string lanes_text(logic [63:0] word);
+        string text = "";
+        for (int lane = 0; lane < STRIPES; lane++) begin
+            text = {text, $sformatf(" (%0d,%0d)", $signed(word[16 * lane +: 8]), $signed(word[16 * lane + 8 +: 8]))};
+        end
+        return text;
+    endfunction
+
+    function automatic void report_mismatch(row_job row, int beat, logic [63:0] seen, logic [63:0] mask);
+        for (int lane = 0; lane < STRIPES; lane++) begin
+            int x = lane * STRIPE_WIDTH + beat;
+            if ((((seen ^ row.frame.output_word(row.row, beat)) & mask) >> (16 * lane) & 64'hffff) != 0) begin
+                result_t result = row.frame.results[row.row * FRAME_WIDTH + x];
+                fail($sformatf("frame %0d row %0d pixel %0d (stripe %0d): expected vector (%0d,%0d), cost %0d, candidate %0d; got (%0d,%0d)",
+                               row.frame.id, row.row, x, lane, result.dx, result.dy, result.cost, result.candidate,
+                               $signed(seen[16 * lane +: 8]), $signed(seen[16 * lane + 8 +: 8])));
+            end
+        end
+    endfunction
+
+    bit verbose = 1'b0;
+    stall_window recovering;
+    seen_beat_t recovery[$];
+
+    // A stall that overflowed the FIFO and whose drain this beat belongs to.
+    function automatic stall_window overflow_before(longint when);
+        foreach (stalls[i]) begin
+            if (stalls[i].lossy && !stalls[i].resolved && when > stalls[i].last && when <= stalls[i].last + 40) return stalls[i];
+        end
+        return null;
+    endfunction
+
+    function automatic bit expected_at(int offset, output row_job row, output int beat);
+        int remaining = offset;
+        foreach (expected_rows[i]) begin
+            int left = ROW_BEATS - expected_rows[i].beats_done;
+            if (remaining < left) begin
+                row = expected_rows[i];
+                beat = expected_rows[i].beats_done + remaining;
+                return 1'b1;
+            end
+            remaining -= left;
+        end
+        return 1'b0;
+    endfunction
+
+    function automatic longint due(row_job row, int beat);
+        return row.input_cycle + LATENCY + 2 * beat;
+    endfunction
+
+    function automatic bit agrees_with(row_job row, int beat, seen_beat_t seen);
+        return ((seen.data ^ row.frame.output_word(row.row, beat)) & row.frame.output_mask(row.row)) == 0
+               && seen.user == (row.row == 0 && beat == 0) && seen.last == (beat == ROW_BEATS - 1);
+    endfunction
+
+    function automatic void output_transferred(longint when);
+        seen_beat_t seen;
+        seen.when = when;
+        seen.data = m_vout_tdata;
+        seen.user = m_vout_tuser;
+        seen.last = m_vout_tlast;
+        if (recovering == null) recovering = overflow_before(when);
+        if (recovering != null) begin
+            recovery.push_back(seen);
+            if (recovery.size() >= 2 && when >= recovering.last + 4 && recovery[recovery.size() - 2].when == when - 2) begin
+                resolve_overflow();
+            end
+            return;
+        end
+        check_beat(seen);
+    endfunction
+
+    // After an overflow the FIFO sends the beats it kept from the stall's start, then
+    // those that found room once tready rose, one a cycle, until a beat leaves two
+    // cycles after the one before and so is on time again. Beats of equal data cannot
+    // be told apart, so the split between the two groups is found from that last beat.
+    function automatic void resolve_overflow();
+        int count = recovery.size();
+        int on_time = -1;
+        int kept = -1;
+        row_job row;
+        int beat;
+        for (int offset = 0; expected_at(offset, row, beat); offset++) begin
+            if (due(row, beat) == recovery[count - 1].when) begin
+                on_time = offset;
+                break;
+            end
+            if (due(row, beat) > recovery[count - 1].when) break;
+        end
+        if (on_time < 0) begin
+            fail($sformatf("no beat was due in cycle %0d, when the output caught up after the overflow", recovery[count - 1].when));
+        end else begin
+            for (int held = count - 1 < 6 ? count - 1 : 6; held >= 0 && kept < 0; held--) begin
+                bit fits = on_time - (count - held) + 1 >= held;
+                for (int i = 0; i < count && fits; i++) begin
+                    int offset = i < held ? i : on_time - (count - 1 - i);
+                    fits = expected_at(offset, row, beat) && agrees_with(row, beat, recovery[i]) && due(row, beat) <= recovery[i].when;
+                end
+                if (fits) kept = held;
+            end
+            if (kept < 0) fail($sformatf("the %0d beats after the overflow match no run of kept and lost beats", count));
+        end
+        for (int i = 0; i < count; i++) begin
+            if (kept >= 0 && i == kept) begin
+                repeat (on_time - count + 1) begin
+                    row = expected_rows[0];
+                    lost_beats++;
+                    advance_row(row);
+                end
+            end
+            if (expected_rows.size() > 0) check_beat(recovery[i]);
+        end
+        recovery.delete();
+        recovering.resolved = 1'b1;
+        recovering = null;
+    endfunction
+
+    function automatic void check_beat(seen_beat_t seen);
+        row_job row;
+        int beat;
+        longint nominal;
+        bit agrees;
+        if (expected_rows.size() == 0) begin
+            fail($sformatf("output beat with no row expected: tuser %0b tlast %0b lanes%s", seen.user, seen.last, lanes_text(seen.data)));
+            return;
+        end
+        row = expected_rows[0];
+        beat = row.beats_done;
+        nominal = due(row, beat);
+        agrees = agrees_with(row, beat, seen);
+        if (verbose) begin
+            $display("output cycle %0d: frame %0d row %0d beat %0d due %0d%s%s", seen.when, row.frame.id, row.row, beat,
+                     nominal, agrees ? "" : " mismatch", lanes_text(seen.data));
+        end
+        if (!agrees) begin
+            if (seen.user !== (row.row == 0 && beat == 0) || seen.last !== (beat == ROW_BEATS - 1)) begin
+                fail($sformatf("frame %0d row %0d beat %0d: tuser %0b tlast %0b, expected %0b %0b",
+                               row.frame.id, row.row, beat, seen.user, seen.last, row.row == 0 && beat == 0, beat == ROW_BEATS - 1));
+            end
+            report_mismatch(row, beat, seen.data, row.frame.output_mask(row.row));
+        end
+        if (seen.when != nominal && !(seen.when > nominal && lateness_allowed(nominal, seen.when))) begin
+            fail($sformatf("frame %0d row %0d beat %0d left %0d cycles after its input row, expected %0d",
+                           row.frame.id, row.row, beat, seen.when - row.input_cycle, nominal - row.input_cycle));
+        end
+        if (beat == 0) begin
+            row.first_output = seen.when;
+            if (seen.when - row.input_cycle != LATENCY && (worst_latency == LATENCY ||
+                    magnitude(int'(seen.when - row.input_cycle - LATENCY)) > magnitude(int'(worst_latency - LATENCY)))) begin
+                worst_latency = seen.when - row.input_cycle;
+            end
+        end
+        if (beat == ROW_BEATS - 1 && row.first_output != 0) begin
+            row_span_cycles += seen.when - row.first_output;
+            row_span_beats += longint'(ROW_BEATS) - 1;
+            rows_checked++;
+        end
+        advance_row(row);
+    endfunction
+
+    function automatic void advance_row(row_job row);
+        row.beats_done++;
+        if (row.beats_done == ROW_BEATS) begin
+            void'(expected_rows.pop_front());
+            row.frame.rows_out++;
+        end
+    endfunction
+
+    // register ring
+    // Each flit driven on a falling edge must come back on ring_out one ring
+    // cycle later, unchanged or, for this node, replaced by its response.
+    class ring_flit;
+        logic [15:0] data;
+        logic [15:0] expected;
+        bit compare;
+        bit in_reset;
+        int epoch;
+        logic [15:0] seen;
+        bit seen_valid;
+        bit checked;
+    endclass
+
+    ring_flit ring_queue[$];
+    ring_flit ring_last;
+    int ring_epoch = 0;
+
+    always @(negedge ring_clk) begin
+        watch_ring();
+        drive_ring();
+    end
+
+    // The node's reset ends at the second ring_clk edge after ring_rst_n rises.
+    int ring_edges_after_release = 0;
+
+    always @(posedge ring_clk) begin
+        if (!ring_rst_n) ring_edges_after_release = 0;
+        else if (ring_edges_after_release < 2) ring_edges_after_release++;
+    end
+
+    function automatic void watch_ring();
+        bit expect_valid;
+        if (!ring_rst_n && ring_out_valid !== 1'b0) fail("ring_out_valid is not low during the ring reset");
+        if (ring_last == null) begin
+            if (ring_rst_n && ring_out_valid !== 1'b0) fail("ring_out_valid is high with no flit a cycle earlier");
+            return;
+        end
+        expect_valid = ring_rst_n && !ring_last.in_reset && ring_last.epoch == ring_epoch;
+        ring_last.seen = ring_out_data;
+        ring_last.seen_valid = ring_out_valid === 1'b1;
+        ring_last.checked = 1'b1;
+        if (ring_last.seen_valid != expect_valid) begin
+            fail($sformatf("flit %04h: ring_out_valid %0b one cycle later, expected %0b", ring_last.data, ring_out_valid, expect_valid));
+        end else if (expect_valid && ring_last.compare && ring_out_data !== ring_last.expected) begin
+            fail($sformatf("flit %04h left the ring as %04h, expected %04h", ring_last.data, ring_out_data, ring_last.expected));
+        end
+        ring_last = null;
+    endfunction
+
+    function automatic void drive_ring();
+        if (ring_queue.size() == 0) begin
+            ring_in_valid = 1'b0;
+            ring_in_data = 16'(random_word());
+            return;
+        end
+        ring_last = ring_queue.pop_front();
+        ring_last.in_reset = !ring_rst_n || ring_edges_after_release < 2;
+        ring_last.epoch = ring_epoch;
+        ring_in_valid = 1'b1;
+        ring_in_data = ring_last.data;
+    endfunction
+
+    function automatic logic [15:0] request(bit write, logic [5:0] node, logic [7:0] address);
+        return {1'b0, write, node, address};
+    endfunction
+
+    function automatic bit for_this_node(logic [15:0] header);
+        return !header[15] && header[13:8] == NODE;
+    endfunction
+
+    function automatic void queue_packet(logic [15:0] header, logic [15:0] data, output ring_flit first, output ring_flit second);
+        first = new;
+        second = new;
+        first.data = header;
+        first.expected = for_this_node(header) ? header | 16'h8000 : header;
+        first.compare = 1'b1;
+        second.data = data;
+        second.expected = data;
+        second.compare = !for_this_node(header);
+        ring_queue.push_back(first);
+        ring_queue.push_back(second);
+    endfunction
+
+    task automatic ring_packet(logic [15:0] header, logic [15:0] data, output logic [15:0] reply, output bit replied);
+        ring_flit first;
+        ring_flit second;
+        queue_packet(header, data, first, second);
+        while (!second.checked) @(posedge ring_clk);
+        reply = second.seen;
+        replied = first.seen_valid && second.seen_valid;
+    endtask
+
+    task automatic reg_read(logic [7:0] address, output logic [15:0] value);
+        bit replied;
+        ring_packet(request(1'b0, NODE, address), 16'(random_word()), value, replied);
+        if (!replied) fail($sformatf("no response to a read of register %02h", address));
+    endtask
+
+    task automatic reg_write(logic [7:0] address, logic [15:0] value, int expected_status);
+        logic [15:0] status;
+        bit replied;
+        ring_packet(request(1'b1, NODE, address), value, status, replied);
+        if (!replied) fail($sformatf("no response to a write of register %02h", address));
+        else if (expected_status != ANY_STATUS && status != 16'(expected_status)) begin
+            fail($sformatf("write of %04h to register %02h answered status %0d, expected %0d", value, address, status, expected_status));
+        end
+    endtask
+
+    task automatic expect_register(logic [7:0] address, logic [15:0] mask, logic [15:0] expected, string what);
+        logic [15:0] value;
+        reg_read(address, value);
+        if ((value & mask) != (expected & mask)) begin
+            fail($sformatf("%s: register %02h reads %04h, expected %04h under mask %04h", what, address, value, expected, mask));
+        end
+    endtask
+
+    // Firmware retries a configuration write that a commit in progress refused.
+    task automatic reg_write_retry(logic [7:0] address, logic [15:0] value);
+        logic [15:0] status;
+        bit replied;
+        repeat (2000) begin
+            ring_packet(request(1'b1, NODE, address), value, status, replied);
+            if (replied && status == 16'(DONE)) return;
+            if (!replied || status != 16'(REFUSED)) begin
+                fail($sformatf("write of %04h to register %02h answered status %0d", value, address, status));
+                return;
+            end
+        end
+        fail($sformatf("write to register %02h refused for 2000 tries", address));
+    endtask
+
+    task automatic wait_status(logic [15:0] mask, logic [15:0] value, real limit_us, string what);
+        logic [15:0] status;
+        real limit = $realtime + limit_us * 1000.0;
+        forever begin
+            reg_read(STATUS, status);
+            if ((status & mask) == value) return;
+            if ($realtime > limit) begin
+                fail($sformatf("%s: STATUS still reads %04h after %0.1f us", what, status, limit_us));
+                return;
+            end
+        end
+    endtask
+
+    task automatic write_set(int rows, table_t penalty);
+        foreach (penalty[i]) reg_write_retry(PENALTY_BASE + 8'(i), 16'(penalty[i]));
+        reg_write_retry(FRAME_ROWS, 16'(rows));
+    endtask
+
+    task automatic commit(bit clear_flags, bit wait_applied);
+        reg_write_retry(CONTROL, clear_flags ? COMMIT | CLEAR_FLAGS : COMMIT);
+        if (wait_applied) wait_status(PENDING, 16'h0, 200.0, "commit");
+    endtask
+
+    // snapshot
+    task automatic read_snapshot(output histogram_t counts, output bit confirmed);
+        logic [15:0] low;
+        logic [15:0] high;
+        logic [15:0] status;
+        for (int bin = 0; bin < HISTOGRAM_BINS; bin++) begin
+            reg_read(HIST_BASE + 8'(2 * bin), low);
+            reg_read(HIST_BASE + 8'(2 * bin + 1), high);
+            counts[bin] = 32'({high[5:0], low});
+        end
+        reg_read(STATUS, status);
+        confirmed = status[1];
+    endtask
+
+    function automatic void compare_histogram(histogram_t seen, histogram_t expected, string what);
+        foreach (expected[bin]) begin
+            if (seen[bin] != expected[bin]) begin
+                fail($sformatf("%s: histogram bin %0d (%s) holds %0d, expected %0d", what, bin,
+                               bin < CANDIDATES ? $sformatf("candidate %0d", bin) : $sformatf("cost bin %0d", bin - CANDIDATES),
+                               seen[bin], expected[bin]));
+            end
+        end
+    endfunction
+
+    task automatic acknowledge_snapshot();
+        logic [15:0] value;
+        reg_write(SNAP_ACK, 16'h1, DONE);
+        repeat (200) begin
+            reg_read(SNAP_ACK, value);
+            if (!value[0]) break;
+        end
+        if (value[0]) fail("SNAP_ACK still reads 1 long after the acknowledge");
+        wait_status(SNAP_VALID, 16'h0, 20.0, "snapshot release");
+    endtask
+
+    task automatic check_snapshot(frame_job frame);
+        histogram_t counts;
+        bit confirmed;
+        wait_status(SNAP_VALID, SNAP_VALID, 400.0, $sformatf("snapshot of frame %0d", frame.id));
+        read_snapshot(counts, confirmed);
+        if (!confirmed) fail($sformatf("SNAP_VALID fell while the snapshot of frame %0d was read", frame.id));
+        compare_histogram(counts, frame.histogram, $sformatf("snapshot of frame %0d", frame.id));
+        acknowledge_snapshot();
+    endtask
+
+    task automatic expect_flags(logic [15:0] top, logic [15:0] stripes, string what);
+        expect_register(TOP_FLAGS, 16'h0007, top, {what, ", TOP_FLAGS"});
+        expect_register(STRIPE_FLAGS, 16'hffff, stripes, {what, ", STRIPE_FLAGS"});
+    endtask
+
+    // resets
+    // Resets are asserted just after a rising edge, away from the falling
+    // edges on which the bench samples the ports.
+    task automatic core_reset(int hold_cycles);
+        @(posedge clk);
+        #1;
+        rst_n = 1'b0;
+        foreach (expected_rows[i]) expected_rows[i].frame.aborted = 1'b1;
+        expected_rows.delete();
+        luma_synced = 1'b0;
+        if (luma_frame != null) luma_frame.aborted = 1'b1;
+        vector_current = null;
+        vector_jobs.delete();
+        vector_idle = 0;
+        repeat (hold_cycles) @(posedge clk);
+        #1;
+        rst_n = 1'b1;
+    endtask
+
+    task automatic ring_reset_assert();
+        @(posedge ring_clk);
+        #1;
+        ring_rst_n = 1'b0;
+        ring_epoch++;
+    endtask
+
+    task automatic ring_reset_release();
+        @(posedge ring_clk);
+        #1;
+        ring_rst_n = 1'b1;
+    endtask
+
+    // sequencing
+    int frames_made = 0;
+    table_t penalty_in_force;
+
+    function automatic frame_job new_frame(int rows);
+        frame_job frame = new(frames_made, rows);
+        frames_made++;
+        frame.set_penalty(penalty_in_force);
+        return frame;
+    endfunction
+
+    function automatic void send(frame_job frame);
+        luma_jobs.push_back(frame);
+        vector_jobs.push_back(vectors_of(frame));
+    endfunction
+
+    task automatic wait_period(frame_job frame, int period);
+        while (frame.luma_beats_done < longint'(period) * LINE_BEATS) @(posedge clk);
+    endtask
+
+    task automatic wait_outputs(frame_job frame);
+        while (!frame.outputs_done()) @(posedge clk);
+    endtask
+
+    // Rows of a frame cut short still leave on the line schedule, over lines never sent.
+    function automatic void forget_rows(frame_job frame);
+        row_job kept[$];
+        foreach (expected_rows[i]) begin
+            if (expected_rows[i].frame != frame) kept.push_back(expected_rows[i]);
+        end
+        expected_rows = kept;
+    endfunction
+
+    task automatic wait_idle();
+        while (luma_frame != null || luma_jobs.size() > 0 || vector_current != null || vector_jobs.size() > 0
+               || expected_rows.size() > 0) @(posedge clk);
+    endtask
+
+    task automatic bring_up(int rows, table_t penalty);
+        rst_n = 1'b0;
+        ring_rst_n = 1'b0;
+        repeat (4) @(posedge ring_clk);
+        @(posedge clk);
+        #1;
+        rst_n = 1'b1;
+        ring_reset_release();
+
+        // automatic commit, then ours
+        repeat (6) @(posedge ring_clk);
+        wait_status(PENDING | NEED_COMMIT, 16'h0, 50.0, "automatic commit after reset");
+        write_set(rows, penalty);
+        commit(1'b0, 1'b1);
+        penalty_in_force = penalty;
+    endtask
+
+    function automatic table_t ordinary_penalty();
+        table_t penalty;
+        int steps[PENALTY_ENTRIES] = '{0, 2, 4, 8, 12, 16, 24, 32, 48, 64, 96, 128, 192, 256, 384, 512};
+        foreach (penalty[i]) penalty[i] = 14'(steps[i]);
+        return penalty;
+    endfunction
+
+    function automatic table_t random_penalty();
+        table_t penalty;
+        foreach (penalty[i]) penalty[i] = 14'(random_between(0, 300) * (i + 1) / 4);
+        return penalty;
+    endfunction
+
+    function automatic void print_figures();
+        if (row_span_beats == 0) begin
+            fail("no whole output row was measured");
+            return;
+        end
+        $display("FIGURE cycles_per_pixel %0.4f", real'(row_span_cycles) / real'(row_span_beats));
+        $display("FIGURE latency_cycles %0d", worst_latency);
+    endfunction
+
+    // runs
+
+    // Sustained traffic with natural motion, every vector and both snapshots checked.
+    task automatic run_workload();
+        frame_job first;
+        frame_job second;
+        bring_up(16, ordinary_penalty());
+        first = new_frame(16);
+        fill_motion(first, null, 16);
+        first.evaluate();
+        second = new_frame(16);
+        fill_motion(second, first, 16);
+        second.evaluate();
+        send(first);
+        send(second);
+        wait_outputs(first);
+        check_snapshot(first);
+        wait_outputs(second);
+        check_snapshot(second);
+        wait_idle();
+        expect_flags(16'h0, 16'h0, "after the workload");
+        if (rows_checked != 32) fail($sformatf("%0d whole rows were measured, expected 32", rows_checked));
+        print_figures();
+    endtask
+
+    // DR-1: block rows 0 and 1 at (0, +1), so output rows 0 to 11 have every candidate
+    // there while the stripes write, and block row 2 at (0, 0) for the row starts of rows 20 to 23.
+    task automatic run_banks();
+        frame_job frame;
+        bring_up(24, ordinary_penalty());
+        frame = new_frame(24);
+        fill_random(frame, 24);
+        for (int index = 0; index < 2 * BLOCK_COLUMNS; index++) frame.model.blocks[index] = make_block(0, 1, random_between(0, 255));
+        for (int index = 2 * BLOCK_COLUMNS; index < 3 * BLOCK_COLUMNS; index++) frame.model.blocks[index] = make_block(0, 0, random_between(0, 255));
+        frame.evaluate();
+        send(frame);
+        wait_outputs(frame);
+        check_snapshot(frame);
+        wait_idle();
+        expect_flags(16'h0, 16'h0, "after vectors at (0, +1) and (0, 0)");
+    endtask
+
+    // DR-2: vectors with random gaps, then a vector frame held back by s_bvec_tready
+    // until the field slots of the previous frame are released. The first snapshot is
+    // left unacknowledged, so the second frame end overruns it.
+    task automatic run_vectors();
+        frame_job gaps;
+        frame_job ahead;
+        vector_job ahead_vectors;
+        histogram_t counts;
+        bit confirmed;
+        bring_up(16, ordinary_penalty());
+        gaps = new_frame(16);
+        fill_motion(gaps, null, 16);
+        gaps.vector_gap_percent = 40;
+        gaps.evaluate();
+        ahead = new_frame(16);
+        fill_motion(ahead, gaps, 16);
+        ahead.evaluate();
+        send(gaps);
+        luma_jobs.push_back(ahead);
+        ahead_vectors = vectors_of(ahead);
+        vector_jobs.push_back(ahead_vectors);
+        wait_outputs(gaps);
+        check_snapshot_held(gaps);
+        wait_outputs(ahead);
+        repeat (50) @(posedge clk);
+        read_snapshot(counts, confirmed);
+        if (!confirmed) fail("SNAP_VALID fell before the acknowledge");
+        compare_histogram(counts, gaps.histogram, "snapshot kept through the next frame end");
+        acknowledge_snapshot();
+        wait_idle();
+        if (ahead_vectors.stalls == 0) fail("the vector frame sent ahead was never held by s_bvec_tready");
+        expect_flags(16'h2, 16'h0, "after the overrun snapshot");
+    endtask
+
+    // DR-3: a ring reset during a commit in mid-frame, whose reset values the next
+    // frame takes, then a core reset in mid-frame during a commit and a snapshot read.
+    // Each is followed by an access in the first cycle after it ends.
+    task automatic run_resets();
+        frame_job frames[3];
+        table_t second_set;
+        histogram_t counts;
+        logic [15:0] value;
+        bit replied;
+        int bins_before_reset;
+        bit reset_done;
+        vector_job stray;
+        ring_flit first;
+        ring_flit second;
+
+        bring_up(16, ordinary_penalty());
+        frames[0] = new_frame(16);
+        fill_motion(frames[0], null, 16);
+        frames[0].evaluate();
+        frames[1] = new_frame(1080);
+        foreach (frames[1].model.penalty[i]) frames[1].model.penalty[i] = 14'(4 * i);
+        fill_motion(frames[1], frames[0], 16);
+        frames[1].periods = 17;
+        frames[1].checked_rows = 5;
+        frames[1].vector_beats = 2 * BLOCK_COLUMNS;
+        frames[1].evaluate();
+        send(frames[0]);
+        send(frames[1]);
+
+        // ring reset during a commit
+        wait_period(frames[0], 8);
+        reg_write(PENALTY_BASE, 16'h0123, DONE);
+        queue_packet(request(1'b1, NODE, CONTROL), COMMIT, first, second);
+        do begin
+            @(negedge ring_clk);
+            #1;
+        end while (!second.checked);
+        if (second.seen != 16'(DONE)) fail($sformatf("commit before the ring reset answered status %0d", second.seen));
+        ring_reset_assert();
+        queue_packet(request(1'b0, 6'h05, 8'h11), 16'h5a5a, first, second);
+        repeat (3) @(posedge ring_clk);
+        if (!second.checked) fail("a flit sent during the ring reset was not watched");
+        ring_reset_release();
+        queue_packet(request(1'b0, NODE, PENALTY_BASE + 8'd2), 16'h0, first, second);
+        ring_packet(request(1'b0, NODE, PENALTY_BASE + 8'd1), 16'h0, value, replied);
+        if (!second.checked) fail("a flit sent before the ring reset ended was not watched");
+        if (!replied) fail("the read sent in the first ring cycle after the ring reset got no response");
+        else if (value != 16'd4) fail($sformatf("PENALTY[1] reads %04h in the first cycle after the ring reset, expected 0004", value));
+        expect_register(FRAME_ROWS, 16'hffff, 16'd1080, "FRAME_ROWS after the ring reset");
+        expect_register(PENALTY_BASE, 16'hffff, 16'd0, "PENALTY[0] after the ring reset");
+
+        // reset values from frame 1 on
+        wait_period(frames[1], 5);
+        wait_status(PENDING, 16'h0, 20.0, "automatic commit after the ring reset");
+        second_set = random_penalty();
+        write_set(16, second_set);
+        commit(1'b0, 1'b0);
+        while (frames[1].rows_out < frames[1].checked_rows) @(posedge clk);
+
+        // snapshot read cut by a core reset
+        bins_before_reset = 0;
+        reset_done = 1'b0;
+        fork
+            begin
+                for (int bin = 0; bin < HISTOGRAM_BINS; bin++) begin
+                    logic [15:0] low;
+                    logic [15:0] high;
+                    reg_read(HIST_BASE + 8'(2 * bin), low);
+                    reg_read(HIST_BASE + 8'(2 * bin + 1), high);
+                    counts[bin] = 32'({high[5:0], low});
+                    if (rst_n && !reset_done) bins_before_reset = bin + 1;
+                end
+            end
+            begin
+                while (bins_before_reset < 7) @(posedge ring_clk);
+                if (luma_frame != null) luma_frame.periods = luma_beat / LINE_BEATS + 2;
+                fork
+                    core_reset(40);
+                    begin
+                        // unpaired vector frame in the first cycle
+                        @(posedge rst_n);
+                        stray = stray_vectors(2);
+                        vector_jobs.push_back(stray);
+                    end
+                join
+                reset_done = 1'b1;
+            end
+        join
+        for (int bin = 0; bin < bins_before_reset; bin++) begin
+            if (counts[bin] != frames[0].histogram[bin]) begin
+                fail($sformatf("snapshot bin %0d read before the core reset holds %0d, expected %0d", bin, counts[bin], frames[0].histogram[bin]));
+            end
+        end
+        expect_register(STATUS, SNAP_VALID, 16'h0, "confirming read after the core reset");
+        if (bins_before_reset == 0 || bins_before_reset == HISTOGRAM_BINS) fail("the core reset did not fall inside the snapshot read");
+
+        // commit kept through the reset
+        wait_status(PENDING | NEED_COMMIT, 16'h0, 100.0, "commit after the core reset");
+        while (!stray.done || luma_frame != null) @(posedge clk);
+        repeat (20) @(posedge clk);
+        expect_flags(16'h4, 16'h0, "after the core reset and the unpaired vector frame");
+        expect_register(FRAME_ROWS, 16'hffff, 16'd16, "FRAME_ROWS kept through the core reset");
+        penalty_in_force = second_set;
+
+        frames[2] = new_frame(16);
+        fill_motion(frames[2], null, 16);
+        frames[2].periods = 15;
+        frames[2].checked_rows = 5;
+        frames[2].evaluate();
+        send(frames[2]);
+        while (frames[2].rows_out < frames[2].checked_rows) @(posedge clk);
+        forget_rows(frames[2]);
+    endtask
+
+    // DR-4: a 50-cycle gap before line period 2, within the slack of every stripe, then
+    // a 300-cycle gap before period 14, beyond the slack of stripe 3 only. Rows 5 to 13
+    // were scheduled before the second gap and read its late lines in stripe 3.
+    task automatic run_gap();
+        frame_job frame;
+        int long_gap_period = 14;
+        bring_up(16, ordinary_penalty());
+        frame = new_frame(16);
+        fill_motion(frame, null, 16);
+        frame.gap_before[2 * LINE_BEATS] = 50;
+        frame.gap_before[long_gap_period * LINE_BEATS] = 300;
+        for (int row = long_gap_period - 9; row < long_gap_period; row++) frame.lane_skipped[row * STRIPES + 3] = 1'b1;
+        frame.evaluate();
+        send(frame);
+        wait_period(frame, long_gap_period - 1);
+        expect_flags(16'h0, 16'h0, "after a 50-cycle gap");
+        wait_outputs(frame);
+        wait_idle();
+        expect_flags(16'h0, 16'h1000, "after a 300-cycle gap");
+    endtask
+
+    // DR-6 and DR-9 with the range limits, ties and output stalls, in one frame of 24 rows:
+    // block columns 0 to 49 and 88 to 119 at dy = -8 and +8 on every row, 50 to 87 over a
+    // flat area where costs tie, 120 to 179 at and beyond the limits, and 180 to 239 over
+    // bright luma with dark means, where PENALTY[15] saturates every cost in range next to
+    // out-of-range candidates. Random luma keeps neighbouring beats apart for the stalls.
+    task automatic run_edges();
+        frame_job frame;
+        table_t penalty;
+        stall_window window;
+        longint row_start;
+        int extreme_x[7] = '{96, -96, 97, -97, 127, -128, 0};
+        int extreme_y[7] = '{8, -8, 9, -9, 127, -128, 0};
+
+        penalty = random_penalty();
+        penalty[15] = 14'h3fff;
+        bring_up(24, penalty);
+        frame = new_frame(24);
+        fill_random(frame, 24);
+        for (int y = 0; y < 24; y++) begin
+            for (int x = 400; x < 700; x++) begin
+                frame.model.current[y * FRAME_WIDTH + x] = 8'd90;
+                frame.model.next[y * FRAME_WIDTH + x] = 8'd90;
+            end
+            for (int x = 1420; x < FRAME_WIDTH; x++) frame.model.current[y * FRAME_WIDTH + x] = 8'(random_between(240, 255));
+        end
+        for (int row = 0; row < 3; row++) begin
+            for (int column = 0; column < BLOCK_COLUMNS; column++) begin
+                block_t block;
+                if (column >= 50 && column < 88) begin
+                    if (column % 5 == 0) block = make_block(97, 0, 90);
+                    else block = make_block(random_between(-4, 4), random_between(-1, 1), 90);
+                end else if (column < 120) begin
+                    int dx = random_between(0, 3) == 0 ? (random_between(0, 1) == 1 ? 96 : -96) : random_between(-96, 96);
+                    block = make_block(dx, (row + column) % 2 == 1 ? 8 : -8, random_between(0, 255));
+                end else if (column < 180) begin
+                    block = make_block(extreme_x[random_between(0, 6)], extreme_y[random_between(0, 6)], random_between(0, 255));
+                end else if (column >= 220) begin
+                    block = make_block(random_between(-20, 20), 9, 0);
+                end else if (column % 2 == 0) begin
+                    block = make_block(100, random_between(-8, 8), 0);
+                end else begin
+                    block = make_block(random_between(-96, 96), random_between(-8, 8), 0);
+                end
+                frame.model.blocks[row * BLOCK_COLUMNS + column] = block;
+            end
+        end
+        frame.evaluate();
+        send(frame);
+
+        // output stalls
+        wait_period(frame, 6);
+        window = new;
+        row_start = expected_rows[2].input_cycle + LATENCY;
+        window.first = row_start + 200;
+        window.last = window.first + 5;
+        stalls.push_back(window);
+        window = new;
+        row_start = expected_rows[5].input_cycle + LATENCY;
+        window.first = row_start + 2 * (longint'(ROW_BEATS) - 2);
+        window.last = window.first + 5;
+        stalls.push_back(window);
+        window = new;
+        row_start = expected_rows[3].input_cycle + LATENCY;
+        window.first = row_start + 300;
+        window.last = window.first + 79;
+        window.lossy = 1'b1;
+        stalls.push_back(window);
+
+        wait_outputs(frame);
+        check_snapshot(frame);
+        wait_idle();
+        if (lost_beats < 34 || lost_beats > 37) fail($sformatf("%0d beats were lost in an 80-cycle stall, expected 34 to 37", lost_beats));
+        expect_flags(16'h1, 16'h0, "after the output stalls");
+    endtask
+
+    // Register ring and frame pairing: reads, writes, refusals and forwarding, both
+    // tusers in one cycle, a vector frame with no luma frame to pair with, line and
+    // row length errors, and a commit that applies a new table and clears the flags
+    // at the next frame.
+    task automatic run_ring();
+        frame_job frames[2];
+        table_t second_set;
+        logic [15:0] value;
+        bit replied;
+        ring_flit burst[$];
+        vector_job together;
+        vector_job early;
+        logic [15:0] foreign[6] = '{16'h0211, 16'h3f05, 16'h0000, 16'h8112, 16'hc1ff, 16'h8000};
+
+        bring_up(16, ordinary_penalty());
+
+        // registers before any frame
+        expect_register(CONTROL, 16'h0003, 16'h0, "CONTROL when idle");
+        expect_register(STATUS, 16'h0007, 16'h0, "STATUS when idle");
+        for (int i = 0; i < PENALTY_ENTRIES; i++) begin
+            expect_register(PENALTY_BASE + 8'(i), 16'hffff, 16'(penalty_in_force[i]), "PENALTY as written");
+        end
+        reg_write(FRAME_ROWS, 16'd23, DONE);
+        expect_register(FRAME_ROWS, 16'hffff, 16'd16, "FRAME_ROWS with bits 2:0 written");
+        reg_write(FRAME_ROWS, 16'd16, DONE);
+        foreach (foreign[i]) ring_packet(foreign[i], 16'(random_word()), value, replied);
+        reg_write(STATUS, 16'hffff, NOT_WRITABLE);
+        reg_write(TOP_FLAGS, 16'hffff, NOT_WRITABLE);
+        reg_write(STRIPE_FLAGS, 16'hffff, NOT_WRITABLE);
+        reg_write(HIST_BASE + 8'd5, 16'hffff, NOT_WRITABLE);
+        reg_write(8'h16, 16'hffff, NOT_WRITABLE);
+        reg_write(8'h48, 16'h1234, NOT_WRITABLE);
+        reg_write(8'hff, 16'h1234, NOT_WRITABLE);
+        expect_register(8'h16, 16'hffff, 16'h0, "unmapped 16");
+        expect_register(8'h1f, 16'hffff, 16'h0, "unmapped 1f");
+        expect_register(8'h80, 16'hffff, 16'h0, "unmapped 80");
+        expect_register(8'hff, 16'hffff, 16'h0, "unmapped ff");
+
+        // back-to-back packets
+        for (int i = 0; i < 6; i++) begin
+            ring_flit first;
+            ring_flit second;
+            queue_packet(i % 2 == 1 ? foreign[i] : request(1'b0, NODE, PENALTY_BASE + 8'(i)), 16'(i), first, second);
+            burst.push_back(second);
+        end
+        while (!burst[5].checked) @(posedge ring_clk);
+        foreach (burst[i]) begin
+            if (i % 2 == 0 && burst[i].seen != 16'(penalty_in_force[i])) begin
+                fail($sformatf("back-to-back read of PENALTY[%0d] returned %04h", i, burst[i].seen));
+            end
+        end
+
+        // length errors, tusers together
+        frames[0] = new_frame(16);
+        fill_motion(frames[0], null, 16);
+        frames[0].wrong_tlast_period = 3;
+        frames[0].vector_wrong_tlast = 100;
+        frames[0].evaluate();
+        second_set = random_penalty();
+        frames[1] = new_frame(16);
+        frames[1].set_penalty(second_set);
+        fill_motion(frames[1], frames[0], 16);
+        frames[1].periods = 15;
+        frames[1].checked_rows = 5;
+        frames[1].evaluate();
+        while (!s_bvec_tready) @(posedge clk);
+        together = vectors_of(frames[0]);
+        together.after = null;
+        luma_jobs.push_back(frames[0]);
+        vector_jobs.push_back(together);
+        luma_jobs.push_back(frames[1]);
+        while (!together.done) @(posedge clk);
+        if (together.first_cycle != frames[0].tuser_cycle) begin
+            fail($sformatf("the two tusers were taken in cycles %0d and %0d, not together", frames[0].tuser_cycle, together.first_cycle));
+        end
+
+        // vector frame ahead of its luma frame
+        early = stray_vectors(2);
+        vector_jobs.push_back(early);
+        while (!early.done) @(posedge clk);
+        if (frames[1].luma_started) fail("the early vector frame was not finished before the next luma frame");
+        vector_jobs.push_back(vectors_of(frames[1]));
+
+        // refusals while a commit is pending
+        wait_period(frames[0], 6);
+        expect_flags(16'h4, 16'hcccc, "after the length errors and the unpaired vector frame");
+        write_set(16, second_set);
+        reg_write(CONTROL, COMMIT | CLEAR_FLAGS, DONE);
+        expect_register(STATUS, PENDING, PENDING, "STATUS with a commit pending");
+        expect_register(CONTROL, 16'h0003, 16'h0003, "CONTROL with a commit and a clear pending");
+        reg_write(PENALTY_BASE + 8'd2, 16'h0055, REFUSED);
+        expect_register(PENALTY_BASE + 8'd2, 16'hffff, 16'(second_set[2]), "PENALTY[2] after a refused write");
+        reg_write(FRAME_ROWS, 16'd24, REFUSED);
+        expect_register(FRAME_ROWS, 16'hffff, 16'd16, "FRAME_ROWS after a refused write");
+        reg_write(CONTROL, COMMIT, REFUSED);
+
+        // new table, flags cleared
+        wait_outputs(frames[0]);
+        check_snapshot(frames[0]);
+        wait_period(frames[1], 5);
+        wait_status(PENDING, 16'h0, 20.0, "commit at the next frame");
+        expect_flags(16'h0, 16'h0, "after the clearing commit");
+        while (frames[1].rows_out < frames[1].checked_rows) @(posedge clk);
+        forget_rows(frames[1]);
+    endtask
+
+    task automatic check_snapshot_held(frame_job frame);
+        histogram_t counts;
+        bit confirmed;
+        wait_status(SNAP_VALID, SNAP_VALID, 400.0, $sformatf("snapshot of frame %0d", frame.id));
+        read_snapshot(counts, confirmed);
+        if (!confirmed) fail("SNAP_VALID fell during the read");
+        compare_histogram(counts, frame.histogram, $sformatf("snapshot of frame %0d", frame.id));
+    endtask
+
+    // watchdog
+    initial begin
+        #1500us;
+        fail("watchdog: the run did not finish in 1.5 ms");
+        finish_run();
+    end
+
+    initial begin
+        void'($value$plusargs("test=%s", test_name));
+        verbose = $test$plusargs("verbose");
+        case (test_name)
+            "workload":    run_workload();
+            "dr1_banks":   run_banks();
+            "dr2_vectors": run_vectors();
+            "dr3_resets":  run_resets();
+            "dr4_gap":     run_gap();
+            "edges":       run_edges();
+            "ring":        run_ring();
+            default:       fail($sformatf("unknown test %s", test_name));
+        endcase
+        if (expected_rows.size() != 0) fail($sformatf("%0d output rows never left", expected_rows.size()));
+        finish_run();
+    end
+
+endmodule
