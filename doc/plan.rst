@@ -148,9 +148,11 @@ column 1538) is complete about 190 cycles before the read.
 Group schedule
 --------------
 
-A pixel is retired every two cycles. Evaluator 0 takes candidates 0 and 2,
-evaluator 1 takes candidates 1 and 3, one a cycle: candidates 0 and 1 in the
-pixel's first cycle, 2 and 3 in its second.
+A pixel is retired every two cycles. The two evaluators take candidates 0
+and 1 in the pixel's first cycle and candidates 2 and 3 in its second.
+Evaluator e always works on the streams of block-column parity e (see below),
+so which evaluator holds the left candidate alternates from group to group,
+and the pre-compare orders each cycle's pair by candidate index.
 
 A stripe row has 480 pixels, which we process as 120 half groups of four
 pixels and eight cycles. Half group h (0 to 119) holds pixels 480k+4h to

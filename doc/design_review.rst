@@ -1,0 +1,133 @@
+Design review
+=============
+
+The plan was reviewed by readers who had only the requirements and the plan,
+and who worked concrete cases through it. Each finding below has a failing
+case, a fix in the plan and a test or run that covers it. Findings DR-1 to
+DR-10 come from the review of the first architecture, DR-11 and DR-12 from a
+second review of the plan. Bench runs are named by their plusargs (the bench
+is tb/mvu_tb.sv).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - Banks were budgeted together, but each single-port bank does one
+       access a cycle. Frame n+1 row y+10 and frame n row y+2 landed in one
+       bank, and four candidates at dy = +1 asked it for 12 reads and 8
+       writes in 16 cycles.
+     - serious
+     - Frame n row r in bank (r+2) mod 4. Reads per half group at fixed
+       cycles, one stream's three lines (three banks) per cycle; streams keep
+       their words. Write queues of eight words use every cycle in which
+       their bank is not read.
+     - ``+test=dr1_banks`` (all candidates at (0, +1) during the input window);
+       RTL assertions that no write queue overflows and no bank gets two
+       accesses in a cycle
+   * - DR-2
+     - ``bvec_ready`` fell only when the field was full, after beats of the
+       next block row were already in flight, so block 0 of row r+2 was lost.
+       The AND of four readies let one stripe stop the others.
+     - serious
+     - A 16-entry queue per stripe keeps only its own beats, writes the field
+       in free cycles, and lowers ``bvec_ready`` at ten entries, which covers
+       the six beats in flight. It never falls for dropped beats.
+     - ``+test=dr2_vectors`` (source always ahead, and random ``tvalid`` gaps);
+       RTL assertion that no vector queue overflows
+   * - DR-3
+     - Reset of one domain alone: a ring reset during the copy left the
+       tables half old; a core reset alone returned the shadows to defaults
+       while the ring read back the committed set; a core reset during a
+       snapshot read gave zeros.
+     - serious
+     - One-cycle copy kept only if the request is still high four cycles
+       later; configuration writes refused while a commit is pending;
+       automatic commit after either reset; a core reset clears
+       ``SNAP_VALID``, which firmware reads again after a snapshot.
+     - ``+test=dr3_resets`` (each domain alone in mid-traffic,
+       during a commit and during a snapshot read, with an access in the
+       first cycle after the reset ends)
+   * - DR-4
+     - A 200-cycle ``tvalid`` gap in row 99 moved every later row, so output
+       row 100 started 9,400 cycles after its input row and stripe 3 read a
+       stale slot silently.
+     - serious
+     - Each output row is anchored to its own input row through a queue of
+       ten start times. A read of a word not yet written sets the sticky
+       underrun flag.
+     - ``+test=dr4_gap`` (flag set, every row at exactly 9,600 cycles from its
+       own input row)
+   * - DR-5
+     - The rule "every partition input is registered at its pin" also
+       covered ``rst_n``, ``scan_en`` and ``test_mode``, so in shift the
+       partition's reset followed the shifted bits.
+     - serious
+     - ``clk``, ``rst_n`` and the test ports are exempt. The partition uses
+       the reset as it arrives.
+     - the scan shift simulation through every chain, at both levels (not
+       yet run)
+   * - DR-6
+     - At the first and last rows the clamped lines fell in one bank, two
+       reads in a cycle.
+     - minor
+     - Each distinct line is read once and copied into both line registers.
+     - ``+test=edges`` (first and last rows and columns, dy = -8 and +8)
+   * - DR-7
+     - The read-cycle budget left out the scan flop's setup and the derate,
+       so about 1.0 ns remained against 0.92 ns for buffer, route and mux.
+     - minor
+     - The banks are clocked about 0.5 ns ahead of the logic; mux selects
+       registered a cycle early; trunks on Metal5.
+     - placed timing of the read path at the slow corner, in the first
+       placement's run record
+   * - DR-8
+     - The outline sized from synthesized area lands near 56% after the
+       clock tree and repair add about 20%.
+     - minor
+     - Utilization is measured on the routed partition, and the outline is
+       set at RTL freeze.
+     - the floorplan check script on the placed partition (routed: not yet
+       run)
+   * - DR-9
+     - In-range costs saturated at 16,383, the out-of-range cost, so on a tie
+       an out-of-range candidate with a lower index won.
+     - minor
+     - In-range costs saturate at 16,382.
+     - ``+test=edges`` (a large penalty entry beside an out-of-range
+       candidate)
+   * - DR-10
+     - ``EVALUATORS`` = 3 does not raise throughput and had no schedule.
+     - minor
+     - The schedule is defined for the value chosen after the first
+       synthesis, 2.
+     - every bench run, at the chosen value
+   * - DR-11
+     - A stripe starts at column 480k, so its first half group has four
+       pixels and eight cycles and carries no candidate over. With all
+       vectors zero, one bank needed ten reads in eight cycles while stripe
+       3 was still writing into it.
+     - serious
+     - Windows are planned per half group, which needs at most two words per
+       line for a new candidate. The row-start window holds exactly the four
+       new pairs, and frame n's two words are prefetched into a pair of
+       registers a window earlier. 27 of the 32 cycles around a row change
+       are reads; the write queues absorb the rest.
+     - ``+test=dr1_banks`` (row starts with all vectors zero while stripe 3
+       writes); the RTL assertions of DR-1
+   * - DR-12
+     - Only ``tuser`` marks a frame in each stream. After a core reset in
+       mid-frame, the lost luma frame's vector frame could fill the field and
+       pair every later luma frame with the previous frame's vectors.
+     - serious
+     - A vector frame must start after its luma frame's ``tuser``. One that
+       starts while no luma frame waits for vectors is discarded with
+       ``TOP_FLAGS[2]``.
+     - ``+test=dr3_resets`` (an unpaired vector frame offered in the first
+       cycle after a core reset) and ``+test=ring`` (a vector frame ahead of
+       its luma frame)
