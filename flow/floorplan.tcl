@@ -1,0 +1,128 @@
+# Floorplan of the partition
+
+source flow/common.tcl
+read_kit
+read_verilog $::env(NETLIST)
+link_design $design
+read_timing
+set block [ord::get_db_block]
+
+# outline
+# The core is sized from the netlist so that cells and macros fill the target share
+# once the clock tree, repair and hold buffers have grown the cells. Flops count
+# at the size of the scan flop that replaces them.
+set scan_master [[ord::get_db] findMaster $scan_flop]
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getName] in $plain_flops} { set master $scan_master }
+    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set core_area [expr {($macro_area + $cell_growth * $cell_area) / $target_utilization}]
+
+foreach lib [[ord::get_db] getLibs] {
+    if {[set found [$lib findSite $site]] ne "NULL"} { set row_site $found }
+}
+set site_width [microns [$row_site getWidth]]
+set row_height [microns [$row_site getHeight]]
+set core_width [expr {ceil(sqrt($core_area * $core_aspect) / $site_width) * $site_width}]
+set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" \
+    $cell_area $macro_area $core_width $core_height]
+
+# The margins are whole sites and rows, so that the core starts on the rows' grid.
+set core_left [expr {ceil($core_margin / $site_width) * $site_width}]
+set core_bottom [expr {ceil($core_margin / $row_height) * $row_height}]
+set core_right [expr {$core_left + $core_width}]
+set core_top [expr {$core_bottom + $core_height}]
+set die_width [expr {$core_right + $core_left}]
+set die_height [expr {$core_top + $core_bottom}]
+initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_left $core_bottom $core_right $core_top]
+
+# tracks on the cells' grid
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0 -x_pitch $track_pitch_x -y_offset 0 -y_pitch $track_pitch_y
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+set_routing_layers -signal $min_signal_layer-$max_signal_layer
+
+# bank column
+# From the north: the field with its pins north, then two bank pairs whose pin edges
+# face a channel. R0 puts a bank's pins south and MX puts them north.
+set banks [instances_of $bank_master]
+set fields [instances_of $field_master]
+if {[llength $banks] != 4 || [llength $fields] != 1} {
+    error "floorplan: expected 4 banks and 1 field, found [llength $banks] and [llength $fields]"
+}
+
+proc row_below {y} {
+    global core_bottom row_height
+    expr {$core_bottom + floor(($y - $core_bottom) / $row_height + 1e-6) * $row_height}
+}
+
+proc place_in_column {inst top orientation} {
+    global core_left
+    set height [microns [[$inst getMaster] getHeight]]
+    set bottom [row_below [expr {$top - $height}]]
+    place_macro -macro_name [$inst getName] -location [list $core_left $bottom] \
+        -orientation $orientation -exact
+    $inst setPlacementStatus FIRM
+    return $bottom
+}
+
+set edge [expr {$core_top - $field_channel}]
+set edge [place_in_column [lindex $fields 0] $edge $field_orientation]
+set gaps [list $macro_gap $bank_channel $macro_gap $bank_channel]
+foreach bank $banks orientation $bank_orientations gap $gaps {
+    set edge [place_in_column $bank [expr {$edge - $gap}] $orientation]
+}
+if {$edge < $core_bottom} {
+    error "floorplan: the bank column needs [expr {$core_bottom - $edge}] um more core height"
+}
+set column_right [expr {$core_left + [microns [[[lindex $banks 0] getMaster] getWidth]]}]
+
+# keep-outs
+# Rows stop a halo short of every macro. The channels and the field's pin side take
+# only buffers from repair, so that the pins keep their routing room.
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+proc soft_blockage {left bottom right top} {
+    set blockage [odb::dbBlockage_create [ord::get_db_block] \
+        [dbu $left] [dbu $bottom] [dbu $right] [dbu $top]]
+    $blockage setSoft
+}
+set field_box [[lindex $fields 0] getBBox]
+soft_blockage $core_left [microns [$field_box yMax]] [microns [$field_box xMax]] $core_top
+foreach {upper lower} $banks {
+    soft_blockage $core_left [microns [[$lower getBBox] yMax]] $column_right \
+        [microns [[$upper getBBox] yMin]]
+}
+
+# pins on the north edge
+# Inputs take the west half and outputs the east half, with the clock in the centre.
+set inputs {}
+set outputs {}
+set buses {}
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND} || $name eq "clk"} continue
+    if {[$bterm getIoType] eq "OUTPUT"} { lappend outputs $name } else { lappend inputs $name }
+    if {[regexp {^(.*)\[\d+\]$} $name -> bus]} { dict lappend buses $bus $name }
+}
+set middle [expr {$die_width / 2}]
+place_pin -pin_name clk -layer $pin_layer -location [list $middle $die_height] -force_to_die_boundary
+set_io_pin_constraint -pin_names $inputs -region top:0-[expr {$middle - $pin_spacing}]
+set_io_pin_constraint -pin_names $outputs -region top:[expr {$middle + $pin_spacing}]-$die_width
+set groups {}
+dict for {bus bits} $buses { lappend groups -group_pins [lsort -dictionary $bits] }
+place_pins -hor_layers Metal3 -ver_layers $pin_layer -min_distance $pin_spacing \
+    -corner_avoidance $core_margin -exclude left:* -exclude right:* -exclude bottom:* {*}$groups
+
+save_stage 2_1_floorplan

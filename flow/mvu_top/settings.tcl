@@ -1,0 +1,69 @@
+# Top-level layout settings, by stage
+
+# kit
+set kit_dir build/kit
+set threads 8
+set corner_slow slow_1p08V_125C
+set site CoreSite
+# Sizing keeps every flop on the one scan flop, so its larger twins stay out too.
+set layout_dont_use {
+    sg13g2_dfrbp_* sg13g2_dlh* sg13g2_dll* sg13g2_ebufn_* sg13g2_einvn_*
+    sg13g2_sdfrbpq_2 sg13g2_sdfrbp_* sg13g2_sdfbbp_1
+    sg13g2_lgcp_1 sg13g2_sighold sg13g2_decap_* sg13g2_fill_*
+}
+set min_signal_layer Metal2
+set max_signal_layer TopMetal1
+
+# partition views
+set partition_master mvu_stripe
+set partition_macros {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
+
+# floorplan
+set die_margin 20.0
+set partition_channel 40.0
+set partition_keepout 10.0
+# 34 rows of 3.78 um make the band of about 130 um
+set band_rows 34
+set north_pin_layer Metal4
+set side_pin_layer Metal3
+set pin_spacing 1.0
+set ring_pin_span 300.0
+set scan_pin_span 60.0
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+
+# power grid
+set rail_width 0.44
+set top1_strap_width 2.2
+set top1_strap_pitch 75.6
+set top1_strap_offset 13.6
+set top2_strap_width 4.0
+set top2_strap_pitch 60.0
+set top2_strap_offset 20.0
+
+# scan
+set scan_flop sg13g2_sdfrbpq_1
+# plain flop pin to scan flop pin
+set scan_flop_pins {D D CLK CLK RESET_B RESET_B Q Q}
+set scan_data_pin SCD
+set scan_enable_pin SCE
+# chains of the top's own flops: index, clock, stretch of the band
+set top_scan_chains {
+    16 clk      west
+    17 clk      east
+    18 ring_clk middle
+}
+set sync_first_stage_pattern {*stage1*}
+set scan_column_width 20.0
+
+# placement
+set place_density 0.55
+set place_seed 1
+
+# timing repair
+set max_wire_length 1500
+set setup_margin 0.0
+
+# placed timing report
+set report_derate 0.05
+set report_setup_uncertainty 0.25

@@ -1,0 +1,73 @@
+# Flow settings by stage, read by synthesis and by every layout stage
+
+# kit
+set kit_dir build/kit
+set threads 8
+set corner_slow slow_1p08V_125C
+set site CoreSite
+set bank_master RM_IHPSG13_1P_512x64_c2_bm_bist
+set field_master RM_IHPSG13_1P_256x32_c2_bm_bist
+set macro_masters [list $bank_master $field_master]
+
+# synthesis
+# Flops with QN and scan flops stay out, because every flop is swapped to the one scan flop later.
+set synth_dont_use {
+    sg13g2_dfrbp_1 sg13g2_dfrbp_2 sg13g2_dfrbpq_2 sg13g2_sdf*
+    sg13g2_dlh* sg13g2_dll* sg13g2_dlygate*
+    sg13g2_ebufn_* sg13g2_einvn_* sg13g2_lgcp_1 sg13g2_sighold
+    sg13g2_antennanp sg13g2_decap_* sg13g2_fill_*
+}
+set tie_high {sg13g2_tiehi L_HI}
+set tie_low {sg13g2_tielo L_LO}
+
+# layout cells
+set layout_dont_use {
+    sg13g2_dfrbp_* sg13g2_dlh* sg13g2_dll* sg13g2_ebufn_* sg13g2_einvn_*
+    sg13g2_lgcp_1 sg13g2_sighold sg13g2_decap_* sg13g2_fill_*
+}
+
+# floorplan
+set target_utilization 0.53
+set cell_growth 1.20
+set core_aspect 0.75
+set core_margin 10.0
+set bank_channel 80.0
+set field_channel 40.0
+set macro_gap 11.34
+set macro_halo 10.0
+set field_orientation MX
+set bank_orientations {R0 MX R0 MX}
+set pin_layer Metal4
+set pin_spacing 2.0
+
+# tracks, as the cells' grid of 0.48 by 0.42 um
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+
+# power grid
+set rail_width 0.44
+# The Metal5 straps sit midway between two rails. Wider or off-centre straps block
+# the rails' via stacks to TopMetal1, and the grid then leaves whole rails open.
+set strap5_width 1.4
+set strap5_pitch 30.24
+set strap5_offset 1.19
+set strap_top_width 2.2
+set strap_top_pitch 75.6
+set strap_top_offset 13.6
+
+# placement
+set place_density 0.60
+set min_signal_layer Metal2
+set max_signal_layer Metal5
+set place_seed 1
+
+# scan
+set scan_flop sg13g2_sdfrbpq_1
+set plain_flops {sg13g2_dfrbp_1 sg13g2_dfrbp_2 sg13g2_dfrbpq_1 sg13g2_dfrbpq_2}
+set scan_chains 4
+set scan_row_band 20.0
+set scan_not_last {}
+
+# timing repair
+set setup_margin 0.0
+set max_wire_length 400
