@@ -5,3 +5,13 @@ source [file join [file dirname [info script]] mvu_stripe.func.sdc]
 # mode
 # The layout leaves both test inputs free, so that hold repair also sees the shift paths.
 unset_case_analysis [get_ports {scan_en test_mode}]
+
+# early bank clock
+# The banks are clocked about 0.5 ns ahead of the logic, so that a bank's read
+# data has time for the bank mux and its route to the stream registers. Until the
+# clock tree builds that branch, ideal latencies stand in for it.
+if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
+    set_clock_latency 0.5 [get_clocks clk]
+    set bank_cells [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_1P_512x64_c2_bm_bist"]
+    set_clock_latency 0.0 [get_pins -of_objects $bank_cells -filter "name == A_CLK"]
+}

@@ -105,6 +105,28 @@ foreach {upper lower} $banks {
         [microns [[$upper getBBox] yMin]]
 }
 
+# read datapath region
+# The bank mux, the stream registers and frame n's window take every bank's read
+# data in the cycle after the read, so they are held east of the column, level
+# with its channels. Left free, the placer spread them into the open core south
+# of the column, up to a millimetre from the upper banks.
+set region [odb::dbRegion_create $block read_datapath]
+set region_bottom [[[lindex $banks end] getBBox] yMin]
+set region_top [[[lindex $banks 0] getBBox] yMax]
+odb::dbBox_create $region [dbu [expr {$column_right + $macro_halo}]] $region_bottom \
+    [dbu $core_right] $region_top
+set group [odb::dbGroup_create $region read_datapath]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    foreach pattern $read_datapath_cells {
+        if {[string match $pattern [$inst getName]]} {
+            $group addInst $inst
+            break
+        }
+    }
+}
+puts "floorplan: [llength [$group getInsts]] cells in the read datapath region"
+
 # pins on the north edge
 # Inputs take the west half and outputs the east half, with the clock in the centre.
 set inputs {}

@@ -71,12 +71,15 @@ for lef in "$sram"/lef/RM_*.lef; do
     cp "$(view gds "$name.gds" "$sram")" "$out.new/gds/"
     cp "$(view verilog "$name.v" "$sram")" "$out.new/verilog/"
     cp "$(view cdl "$name.cdl" "$sram")" "$out.new/cdl/"
+    # Liberty comes from the kit's own library: the platform's copy quotes the outputs'
+    # max_capacitance ("6.4e-14"), which reads as zero and keeps repair from driving
+    # the read data with anything but the smallest buffer.
     for corner in slow_1p08V_125C typ_1p20V_25C; do
-        cp "$(view lib "${name}_$corner.lib" "$sram")" "$out.new/lib/"
+        cp "$sram/lib/${name}_$corner.lib" "$out.new/lib/"
     done
     # The SRAMs are characterized fast at -55 C, the cells at -40 C, both at 1.32 V.
     # The copy files the SRAM view under the cells' corner name so that every corner is one suffix.
-    cp "$(view lib "${name}_fast_1p32V_m55C.lib" "$sram")" "$out.new/lib/${name}_fast_1p32V_m40C.lib"
+    cp "$sram/lib/${name}_fast_1p32V_m55C.lib" "$out.new/lib/${name}_fast_1p32V_m40C.lib"
 done
 cp "$sram"/verilog/RM_IHPSG13_*_core_behavioral*.v "$out.new/verilog/"
 

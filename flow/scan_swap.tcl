@@ -30,8 +30,10 @@ foreach inst [$block getInsts] {
         error "scan swap: [$inst getName] uses Q_N, which $scan_flop lacks"
     }
     set name [$inst getName]
+    set group [$inst getGroup]
     odb::dbInst_destroy $inst
     set flop [odb::dbInst_create $block $scan_master $name]
+    if {$group ne "NULL"} { $group addInst $flop }
     dict for {pin net} $nets {
         [$flop findITerm $pin] connect $net
     }

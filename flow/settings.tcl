@@ -37,6 +37,7 @@ set macro_gap 11.34
 set macro_halo 10.0
 set field_orientation MX
 set bank_orientations {R0 MX R0 MX}
+set read_datapath_cells {u_store.* g_stream* u_frame_window.*}
 set pin_layer Metal4
 set pin_spacing 2.0
 
