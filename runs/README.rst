@@ -1,0 +1,86 @@
+Runs
+====
+
+Every run that decided something, in order. Timing is at the slow corner
+(1.08 V, 125 C) with 5% derates and 250 ps setup uncertainty; placed figures
+come from the placement estimate of parasitics with ideal clocks. Hold,
+overflow and DRC count are not measured before the clock tree and routing.
+Area is the core area; utilization counts cells and macros over the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area (um2), utilization
+     - commit
+   * - `S1 <s1_first_synthesis.rst>`_
+     - both
+     - synthesis
+     - (estimate) met
+     - 0
+     - not run
+     - not run
+     - not run
+     - partition 24,788 logic cells, top 6,123
+     - d7a9d74
+   * - `P1 <p1_stripe_first_placement.rst>`_
+     - partition
+     - placement, repair
+     - -0.658
+     - -310.2
+     - not run
+     - not run
+     - not run
+     - 2,887,171, 50%
+     - a9a6745
+   * - `P2 <p2_stripe_early_bank_clock.rst>`_
+     - partition
+     - placement, repair
+     - -0.804
+     - -49.7
+     - not run
+     - not run
+     - not run
+     - 2,887,171, 49%
+     - working tree after a9a6745
+   * - `P3 <p3_stripe_read_region.rst>`_
+     - partition
+     - placement, repair
+     - -0.752
+     - -352.9
+     - not run
+     - not run
+     - not run
+     - 2,887,171, 50%
+     - working tree after a9a6745
+   * - `P4 <p4_stripe_sram_liberty.rst>`_
+     - partition
+     - placement, repair
+     - -0.211
+     - -11.9
+     - not run
+     - not run
+     - not run
+     - 2,887,171, 50%
+     - d7a9d74
+   * - `T1 <t1_top_first_placement.rst>`_
+     - top
+     - placement, repair
+     - +0.912
+     - 0
+     - not run
+     - not run
+     - not run
+     - die 6,115 x 2,166 um, band 25%
+     - d7a9d74
+
+Pictures: ``mvu_stripe_placed.png`` (P4) and ``mvu_top_placed.png`` (T1), made
+by ``scripts/picture.py`` from the placed DEFs. Macros and partitions are dark,
+standard cells are shaded by density.
