@@ -70,8 +70,8 @@ is tb/mvu_tb.sv).
      - serious
      - ``clk``, ``rst_n`` and the test ports are exempt. The partition uses
        the reset as it arrives.
-     - the scan shift simulation through every chain, at both levels (not
-       yet run)
+     - the scan shift simulation through every chain, at both levels
+       (``make scan-shift``), run on the placed netlists
    * - DR-6
      - At the first and last rows the clamped lines fell in one bank, two
        reads in a cycle.

@@ -1,0 +1,3 @@
+library (mvu_stripe_slow) {
+  cell (mvu_stripe) { }
+}
