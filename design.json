@@ -73,7 +73,8 @@
   "model": "model/mvu_ref_pkg.sv",
   "macros": [
     "RM_IHPSG13_1P_512x64_c2_bm_bist",
-    "RM_IHPSG13_1P_256x32_c2_bm_bist"
+    "RM_IHPSG13_1P_256x32_c2_bm_bist",
+    "mvu_stripe"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

@@ -101,7 +101,9 @@ if {[llength $fields] == 1 && [llength $banks] > 0} {
         "the field is at the north-west of the column"
 }
 
-# keep-outs: no cell within the halo of a macro
+# keep-outs: no row within the halo of a macro
+# Rows are judged and not cells, because a globally placed cell may still lie in a
+# halo that legalization then clears.
 set intruders {}
 set halo [expr {round($flow::macro_halo * $unit) - 1}]
 foreach macro $macros {
@@ -110,14 +112,14 @@ foreach macro $macros {
     set right [expr {[$box xMax] + $halo}]
     set bottom [expr {[$box yMin] - $halo}]
     set top [expr {[$box yMax] + $halo}]
-    foreach inst $cells {
-        set cell [$inst getBBox]
-        if {[$cell xMax] > $left && [$cell xMin] < $right && [$cell yMax] > $bottom && [$cell yMin] < $top} {
-            lappend intruders [$inst getName]
+    foreach row [$block getRows] {
+        set span [$row getBBox]
+        if {[$span xMax] > $left && [$span xMin] < $right && [$span yMax] > $bottom && [$span yMin] < $top} {
+            lappend intruders [$row getName]
         }
     }
 }
-verdict [expr {[llength $intruders] == 0}] "no cell within $flow::macro_halo um of a macro ([llength $intruders] found)"
+verdict [expr {[llength $intruders] == 0}] "no row within $flow::macro_halo um of a macro ([llength $intruders] found)"
 
 # pins: north edge, inputs west, outputs east, clock in the centre, layers
 set middle [expr {([$die xMin] + [$die xMax]) / 2}]

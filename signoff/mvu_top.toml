@@ -15,3 +15,12 @@ sdc = ["constraints/mvu_top.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/mvu_top.shift.sdc"]
+
+# The partition is hardened on its own and placed here as a macro. Its views come
+# from the placed partition, so an early run from a clean checkout has none yet and
+# leaves the partition's arcs out.
+[[macro]]
+name = "mvu_stripe"
+lef = "build/mvu_top/views/mvu_stripe.lef"
+gds = "build/mvu_stripe/final.gds"
+lib = { slow = "build/mvu_top/views/mvu_stripe_slow_1p08V_125C.lib", typical = "build/mvu_top/views/mvu_stripe_typ_1p20V_25C.lib", fast = "build/mvu_top/views/mvu_stripe_fast_1p32V_m40C.lib" }

@@ -1,0 +1,2 @@
+# Leaves the macros' array supply pins off the VDD net
+/^ *- VDD /s/ ( \* VDDARRAY! )//
