@@ -259,6 +259,8 @@ module mvu_tb;
         frame_job owner;
         frame_job after;
         int gap_percent;
+        int hold_beat = -1;
+        int hold_rows;
         bit continues;
         bit started;
         bit done;
@@ -466,6 +468,10 @@ module mvu_tb;
         end
         if (vector_idle > 0) begin
             vector_idle--;
+            s_bvec_tvalid = 1'b0;
+            return;
+        end
+        if (vector_beat == vector_current.hold_beat && vector_current.owner.rows_out < vector_current.hold_rows) begin
             s_bvec_tvalid = 1'b0;
             return;
         end
@@ -744,7 +750,8 @@ module mvu_tb;
         drive_ring();
     end
 
-    // The node's reset ends at the second ring_clk edge after ring_rst_n rises.
+    // The node's reset ends at the second ring_clk edge after ring_rst_n rises, or as it
+    // rises in test_mode.
     int ring_edges_after_release = 0;
 
     always @(posedge ring_clk) begin
@@ -778,7 +785,7 @@ module mvu_tb;
             return;
         end
         ring_last = ring_queue.pop_front();
-        ring_last.in_reset = !ring_rst_n || ring_edges_after_release < 2;
+        ring_last.in_reset = !ring_rst_n || ring_edges_after_release < (test_mode ? 0 : 2);
         ring_last.epoch = ring_epoch;
         ring_in_valid = 1'b1;
         ring_in_data = ring_last.data;
@@ -926,6 +933,26 @@ module mvu_tb;
         expect_register(STRIPE_FLAGS, 16'hffff, stripes, {what, ", STRIPE_FLAGS"});
     endtask
 
+    // reset release
+    // The core's reset ends at the second rising clk edge after rst_n rises, or as it
+    // rises in test_mode, and both tready outputs rise at the edge after that.
+    initial forever begin
+        int ready_edge;
+        @(posedge rst_n);
+        ready_edge = test_mode ? 1 : 3;
+        for (int edge_index = 1; edge_index <= ready_edge; edge_index++) begin
+            logic expected;
+            @(posedge clk);
+            @(negedge clk);
+            if (!rst_n) break;
+            expected = edge_index == ready_edge;
+            if (s_luma_tready !== expected || s_bvec_tready !== expected) begin
+                fail($sformatf("s_luma_tready %b and s_bvec_tready %b after clk edge %0d of the reset release, expected %b",
+                               s_luma_tready, s_bvec_tready, edge_index, expected));
+            end
+        end
+    end
+
     // resets
     // Resets are asserted just after a rising edge, away from the falling
     // edges on which the bench samples the ports.
@@ -1013,6 +1040,52 @@ module mvu_tb;
         penalty_in_force = penalty;
     endtask
 
+    // In test_mode both reset synchronizers are bypassed, so each domain leaves its reset
+    // as the input rises. Ends with both resets asserted and test_mode low.
+    task automatic check_reset_bypass();
+        logic [15:0] value;
+        bit replied;
+        test_mode = 1'b1;
+        repeat (4) @(posedge ring_clk);
+        @(posedge clk);
+        #1;
+        rst_n = 1'b1;
+        ring_reset_release();
+        ring_packet(request(1'b0, NODE, PENALTY_BASE + 8'd3), 16'h0, value, replied);
+        if (!replied) fail("the read sent in the first ring cycle after a ring reset in test_mode got no response");
+        else if (value != 16'd12) fail($sformatf("PENALTY[3] reads %04h after a ring reset in test_mode, expected 000c", value));
+        repeat (4) @(posedge clk);
+        #1;
+        rst_n = 1'b0;
+        ring_rst_n = 1'b0;
+        repeat (2) @(posedge clk);
+        test_mode = 1'b0;
+    endtask
+
+    // A ring reset at the falling edge after the one that took the commit lands in the
+    // core's four-cycle confirmation. Before any frame every commit applies at once, so
+    // the ring's automatic commit of its reset values must complete, and ours after it.
+    task automatic ring_reset_in_confirmation(int rows, table_t penalty);
+        ring_flit first;
+        ring_flit second;
+        reg_write(PENALTY_BASE + 8'd5, 16'h0abc, DONE);
+        queue_packet(request(1'b1, NODE, CONTROL), COMMIT, first, second);
+        do begin
+            @(negedge ring_clk);
+            #1;
+        end while (!second.checked);
+        if (second.seen != 16'(DONE)) fail($sformatf("commit before the ring reset answered status %0d", second.seen));
+        ring_rst_n = 1'b0;
+        ring_epoch++;
+        repeat (2) @(posedge ring_clk);
+        ring_reset_release();
+        repeat (2) @(posedge ring_clk);
+        wait_status(PENDING | NEED_COMMIT, 16'h0, 20.0, "automatic commit after a ring reset in the confirmation");
+        expect_register(PENALTY_BASE + 8'd5, 16'hffff, 16'd20, "PENALTY[5] after a ring reset in the confirmation");
+        write_set(rows, penalty);
+        commit(1'b0, 1'b1);
+    endtask
+
     function automatic table_t ordinary_penalty();
         table_t penalty;
         int steps[PENALTY_ENTRIES] = '{0, 2, 4, 8, 12, 16, 24, 32, 48, 64, 96, 128, 192, 256, 384, 512};
@@ -1038,15 +1111,17 @@ module mvu_tb;
     // runs
 
     // Sustained traffic with natural motion, every vector and both snapshots checked.
+    // With 32 rows, block row 3 shares the field slot of block row 0, so the second
+    // frame's first block row waits for that slot until the first frame ends.
     task automatic run_workload();
         frame_job first;
         frame_job second;
-        bring_up(16, ordinary_penalty());
-        first = new_frame(16);
-        fill_motion(first, null, 16);
+        bring_up(32, ordinary_penalty());
+        first = new_frame(32);
+        fill_motion(first, null, 32);
         first.evaluate();
-        second = new_frame(16);
-        fill_motion(second, first, 16);
+        second = new_frame(32);
+        fill_motion(second, first, 32);
         second.evaluate();
         send(first);
         send(second);
@@ -1056,7 +1131,7 @@ module mvu_tb;
         check_snapshot(second);
         wait_idle();
         expect_flags(16'h0, 16'h0, "after the workload");
-        if (rows_checked != 32) fail($sformatf("%0d whole rows were measured, expected 32", rows_checked));
+        if (rows_checked != 64) fail($sformatf("%0d whole rows were measured, expected 64", rows_checked));
         print_figures();
     endtask
 
@@ -1113,7 +1188,9 @@ module mvu_tb;
 
     // DR-3: a ring reset during a commit in mid-frame, whose reset values the next
     // frame takes, then a core reset in mid-frame during a commit and a snapshot read.
-    // Each is followed by an access in the first cycle after it ends.
+    // Each is followed by an access in the first cycle after it ends. Before them both
+    // resets are released once in test_mode and a ring reset cuts a commit's
+    // confirmation, and after them come a long idle and a whole frame.
     task automatic run_resets();
         frame_job frames[3];
         table_t second_set;
@@ -1126,7 +1203,9 @@ module mvu_tb;
         ring_flit first;
         ring_flit second;
 
+        check_reset_bypass();
         bring_up(16, ordinary_penalty());
+        ring_reset_in_confirmation(16, ordinary_penalty());
         frames[0] = new_frame(16);
         fill_motion(frames[0], null, 16);
         frames[0].evaluate();
@@ -1215,35 +1294,66 @@ module mvu_tb;
         expect_register(FRAME_ROWS, 16'hffff, 16'd16, "FRAME_ROWS kept through the core reset");
         penalty_in_force = second_set;
 
+        // A long idle, through which the output must stay quiet, then a whole frame whose
+        // last rows read the far end of the last line through blocks at dx = +96 at each
+        // stripe's right end.
+        repeat (17000) @(posedge clk);
         frames[2] = new_frame(16);
         fill_motion(frames[2], null, 16);
-        frames[2].periods = 15;
-        frames[2].checked_rows = 5;
+        for (int edge_column = 60; edge_column < BLOCK_COLUMNS; edge_column += 60) begin
+            for (int column = edge_column - 6; column <= edge_column; column++) begin
+                frames[2].model.blocks[BLOCK_COLUMNS + column] = make_block(96, 2, random_between(0, 255));
+            end
+        end
         frames[2].evaluate();
         send(frames[2]);
-        while (frames[2].rows_out < frames[2].checked_rows) @(posedge clk);
-        forget_rows(frames[2]);
+        wait_outputs(frames[2]);
+        check_snapshot(frames[2]);
+        wait_idle();
+        expect_flags(16'h4, 16'h0, "after a whole frame that follows the core reset");
     endtask
 
-    // DR-4: a 50-cycle gap before line period 2, within the slack of every stripe, then
-    // a 300-cycle gap before period 14, beyond the slack of stripe 3 only. Rows 5 to 13
-    // were scheduled before the second gap and read its late lines in stripe 3.
+    // DR-4: gaps in the luma stream. 50 cycles before line period 2 stay within the slack
+    // of every stripe. 600 cycles before period 10 go beyond the slack of stripes 1 to 3,
+    // and of stripe 0 only for the candidates at (+96, +8) at its first pixels, whose
+    // newest line is read about 48 beats further on than any other. 300 cycles before
+    // period 14 go beyond the slack of stripe 3 only. Rows scheduled before a gap read
+    // its late lines, so rows 1 to 9, and stripe 3's rows 5 to 13, are not compared.
+    // Block row 1 of the vectors is also held back until the rows before row 4, its first
+    // user, have left, so every stripe starts row 4 without it.
     task automatic run_gap();
         frame_job frame;
+        vector_job vectors;
+        int wide_gap_period = 10;
         int long_gap_period = 14;
+        int late_block_row = 1;
+        int first_user = 8 * late_block_row - 4;
         bring_up(16, ordinary_penalty());
         frame = new_frame(16);
         fill_motion(frame, null, 16);
+        for (int block_row = 0; block_row < 2; block_row++) begin
+            for (int column = 0; column < 3; column++) begin
+                frame.model.blocks[block_row * BLOCK_COLUMNS + column] = make_block(96, 8, random_between(0, 255));
+            end
+        end
         frame.gap_before[2 * LINE_BEATS] = 50;
+        frame.gap_before[wide_gap_period * LINE_BEATS] = 600;
         frame.gap_before[long_gap_period * LINE_BEATS] = 300;
+        for (int row = wide_gap_period - 9; row < wide_gap_period; row++) begin
+            for (int lane = 0; lane < STRIPES; lane++) frame.lane_skipped[row * STRIPES + lane] = 1'b1;
+        end
         for (int row = long_gap_period - 9; row < long_gap_period; row++) frame.lane_skipped[row * STRIPES + 3] = 1'b1;
         frame.evaluate();
-        send(frame);
-        wait_period(frame, long_gap_period - 1);
+        luma_jobs.push_back(frame);
+        vectors = vectors_of(frame);
+        vectors.hold_beat = late_block_row * BLOCK_COLUMNS;
+        vectors.hold_rows = first_user;
+        vector_jobs.push_back(vectors);
+        wait_period(frame, wide_gap_period);
         expect_flags(16'h0, 16'h0, "after a 50-cycle gap");
         wait_outputs(frame);
         wait_idle();
-        expect_flags(16'h0, 16'h1000, "after a 300-cycle gap");
+        expect_flags(16'h0, 16'h3333, "after the 600 and 300-cycle gaps and a late block row");
     endtask
 
     // DR-6 and DR-9 with the range limits, ties and output stalls, in one frame of 24 rows:
