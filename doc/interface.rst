@@ -158,6 +158,10 @@ commit confirmed during a frame                       applied at line period 4 o
 ring reset during a commit's copy                     the core drops the copy and keeps the old set
                                                       until the ring's automatic commit of its reset
                                                       values
+ring reset while the core writes the stripes          the writes finish and the set stays in force,
+                                                      with no acknowledge (the request is low); the
+                                                      ring's automatic commit then applies its reset
+                                                      values
 core reset during a commit                            the core copies the still-raised request again
                                                       after its reset and applies it, which also
                                                       clears ``NEED_COMMIT``
