@@ -81,6 +81,9 @@ Area is the core area; utilization counts cells and macros over the core.
      - die 6,115 x 2,166 um, band 25%
      - d7a9d74
 
+Verification runs: `M1 <m1_mutants.rst>`_ (mutants and coverage at both
+levels).
+
 Pictures: ``mvu_stripe_placed.png`` (P4) and ``mvu_top_placed.png`` (T1), made
 by ``scripts/picture.py`` from the placed DEFs. Macros and partitions are dark,
 standard cells are shaded by density.
