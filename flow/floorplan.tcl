@@ -109,7 +109,10 @@ foreach {upper lower} $banks {
 # The bank mux, the stream registers and frame n's window take every bank's read
 # data in the cycle after the read, so they are held east of the column, level
 # with its channels. Left free, the placer spread them into the open core south
-# of the column, up to a millimetre from the upper banks.
+# of the column, up to a millimetre from the upper banks. The luma input, which
+# writes the banks, is held there too, since its queues' 870 wires otherwise
+# crossed the region's edge, and so is the line schedule, whose head pointer ran
+# a loop of wire round the column between the input pins and its entries.
 set region [odb::dbRegion_create $block read_datapath]
 set region_bottom [[[lindex $banks end] getBBox] yMin]
 set region_top [[[lindex $banks 0] getBBox] yMax]
@@ -126,6 +129,74 @@ foreach inst [$block getInsts] {
     }
 }
 puts "floorplan: [llength [$group getInsts]] cells in the read datapath region"
+
+# members by connection
+# Synthesis names only the registers after their modules, so the patterns miss the
+# gates between them. The layout tool keeps every cell that is no member out of the
+# region, and such a gate was placed at the region's edge, with all its wires across
+# it. So the gates behind the macros' outputs, those ahead of their inputs with the
+# registers that start them, and every gate behind a member register join as well.
+proc gate_cone {terms forward} {
+    set found {}
+    while {[llength $terms]} {
+        set net [[lindex $terms 0] getNet]
+        set terms [lrange $terms 1 end]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+        foreach term [$net getITerms] {
+            if {$forward == [$term isOutputSignal]} continue
+            set inst [$term getInst]
+            set master [$inst getMaster]
+            if {[$master isBlock] || [$master isSequential] || [dict exists $found $inst]} continue
+            dict set found $inst 1
+            foreach next [$inst getITerms] {
+                if {$forward ? [$next isOutputSignal] : [$next isInputSignal]} { lappend terms $next }
+            }
+        }
+    }
+    dict keys $found
+}
+
+proc signal_terms {insts} {
+    set outputs {}
+    set inputs {}
+    foreach inst $insts {
+        foreach term [$inst getITerms] {
+            if {[$term getNet] eq "NULL" || [[$term getMTerm] getSigType] ne "SIGNAL"} continue
+            if {[$term isOutputSignal]} { lappend outputs $term } else { lappend inputs $term }
+        }
+    }
+    list $outputs $inputs
+}
+
+proc join_group {group insts} {
+    set joined 0
+    foreach inst $insts {
+        if {[$inst getGroup] eq "NULL"} {
+            $group addInst $inst
+            incr joined
+        }
+    }
+    return $joined
+}
+
+lassign [signal_terms [concat $banks $fields]] macro_outputs macro_inputs
+set write_side [gate_cone $macro_inputs 0]
+set starts {}
+foreach inst $write_side {
+    foreach term [$inst getITerms] {
+        if {![$term isInputSignal] || [$term getNet] eq "NULL"} continue
+        foreach other [[$term getNet] getITerms] {
+            if {[$other isOutputSignal] && [[[$other getInst] getMaster] isSequential]} {
+                dict set starts [$other getInst] 1
+            }
+        }
+    }
+}
+set joined [join_group $group [concat [gate_cone $macro_outputs 1] $write_side [dict keys $starts]]]
+puts "floorplan: $joined cells join the region by their connection to the macros"
+set registers [lmap inst [$group getInsts] { expr {[[$inst getMaster] isSequential] ? $inst : [continue]} }]
+set joined [join_group $group [gate_cone [lindex [signal_terms $registers] 0] 1]]
+puts "floorplan: $joined gates join the region behind its registers"
 
 # pins on the north edge
 # Inputs take the west half and outputs the east half, with the clock in the centre.

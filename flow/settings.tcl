@@ -31,13 +31,15 @@ set target_utilization 0.53
 set cell_growth 1.20
 set core_aspect 0.75
 set core_margin 10.0
-set bank_channel 80.0
+# Each channel carries the 282 signals of its two banks out on Metal3 and Metal5. At
+# 80 um the global route overflowed at the channels' mouths.
+set bank_channel 96.0
 set field_channel 40.0
 set macro_gap 11.34
 set macro_halo 10.0
 set field_orientation MX
 set bank_orientations {R0 MX R0 MX}
-set read_datapath_cells {u_store.* g_stream* u_frame_window.*}
+set read_datapath_cells {u_store.* g_stream* u_frame_window.* u_luma.* luma_* u_schedule.*}
 set pin_layer Metal4
 set pin_spacing 2.0
 
@@ -47,11 +49,12 @@ set track_pitch_y 0.42
 
 # power grid
 set rail_width 0.44
-# The Metal5 straps sit midway between two rails. Wider or off-centre straps block
-# the rails' via stacks to TopMetal1, and the grid then leaves whole rails open.
+# The Metal5 straps sit midway between two rails (the offset is to a strap's centre,
+# half a row). Wider or off-centre straps block the rails' via stacks to TopMetal1, and
+# the grid then leaves whole rails open or breaks Metal5 spacing at the stacks.
 set strap5_width 1.4
 set strap5_pitch 30.24
-set strap5_offset 1.19
+set strap5_offset 1.89
 set strap_top_width 2.2
 set strap_top_pitch 75.6
 set strap_top_offset 13.6
@@ -72,3 +75,44 @@ set scan_not_last {}
 # timing repair
 set setup_margin 0.0
 set max_wire_length 400
+
+# corners after placement
+set corner_suffix {slow slow_1p08V_125C typical typ_1p20V_25C fast fast_1p32V_m40C}
+
+# clock tree
+set tree_cluster_size 8
+set mouth_offset 5.0
+set bank_clock_offset 0.5
+set bank_clock_tolerance 0.05
+set bank_clock_buffer sg13g2_buf_8
+set bank_clock_channel_buffer sg13g2_buf_4
+set bank_clock_delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
+
+# repair after the tree
+# Hold into the SRAMs needs the margin, and it is kept everywhere for simplicity.
+set hold_margin 0.1
+# Repair keeps every slew under this. Weak cells on long nets that met the Liberty
+# limits came out up to 0.5 ns slower at sign-off than here.
+set repair_max_slew 0.8
+
+# global routing
+# Over the macros only Metal5 is free, so vertical wires pass beside the column alone
+# and the bank signals leave the channels on Metal3 and Metal5 alone. Metal2 to Metal4
+# keep more of their capacity than the kit's usual reserve for that.
+set layer_adjustments {Metal2 0.3 Metal3 0.15 Metal4 0.15 Metal5 0.15}
+# Detailed routing starts only from a global route within these, the floor being 1% of
+# the period. The overflow left is single tracks at gcells that the column's corners
+# cut, which the detailed router takes up.
+set route_overflow_limit 100
+set route_setup_floor -0.085
+
+# detailed routing and fill
+set antenna_cell sg13g2_antennanp
+set antenna_margin 10
+# Sign-off extracts 12 to 19% more capacitance at slow than the platform's rules do
+# here, and read paths of long wires up to 0.5 ns slower. The repair on the routes
+# keeps that much in hand.
+set routed_setup_margin 0.5
+set routed_slew_margin 20
+set routed_cap_margin 20
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
