@@ -4,8 +4,9 @@
 TOP_SDC ?= constraints/mvu_top.func.sdc
 TOP_VIEW_LEF := $(TOP)/views/mvu_stripe.lef
 TOP_VIEW_LIB := $(TOP)/views/mvu_stripe_slow_1p08V_125C.lib
-TOP_ENV = TOP_OUT=$(TOP) TOP_NETLIST=$(TOP)/synth.v TOP_SDC=$(TOP_SDC) \
-	PARTITION_DB=$(STRIPE)/3_4_repair.odb PARTITION_SDC=constraints/mvu_stripe.func.sdc
+TOP_VIEW_TYP_LIB := $(TOP)/views/mvu_stripe_typ_1p20V_25C.lib
+TOP_VIEW_FAST_LIB := $(TOP)/views/mvu_stripe_fast_1p32V_m40C.lib
+TOP_ENV = TOP_OUT=$(TOP) TOP_NETLIST=$(TOP)/synth.v TOP_SDC=$(TOP_SDC) PARTITION_HANDOFF=$(STRIPE)/handoff
 TOP_LAYOUT_COMMON := flow/mvu_top/common.tcl flow/mvu_top/settings.tcl tools/tools.mk \
 	$(TOP_SDC) $(SUMS)/kit.sum
 
@@ -21,8 +22,12 @@ $(4): $(SUMS)/top_$(1).sum
 endef
 
 # partition views
-$(eval $(call top_stage,1_views,flow/mvu_top/views.tcl,$(STRIPE)/3_4_repair.odb constraints/mvu_stripe.func.sdc,$(TOP_VIEW_LEF)))
-$(TOP_VIEW_LIB): $(TOP_VIEW_LEF)
+# The routed partition's hand-off gives the abstract and a timing view a corner.
+PARTITION_VIEWS := $(STRIPE)/handoff/mvu_stripe.lef \
+	$(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,$(STRIPE)/handoff/mvu_stripe_$(corner).lib)
+$(filter %.lib,$(PARTITION_VIEWS)): $(STRIPE)/handoff/mvu_stripe.lef handoff-stripe
+$(eval $(call top_stage,1_views,flow/mvu_top/views.tcl,$(PARTITION_VIEWS),$(TOP_VIEW_LEF)))
+$(TOP_VIEW_LIB) $(TOP_VIEW_TYP_LIB) $(TOP_VIEW_FAST_LIB): $(TOP_VIEW_LEF)
 	@test -f $@
 
 # floorplan, grid and scan swap
@@ -37,7 +42,7 @@ $(eval $(call top_stage,3_3_place,flow/mvu_top/place.tcl,$(TOP)/3_2_scan_stitch.
 $(eval $(call top_stage,3_4_repair,flow/mvu_top/repair.tcl,$(TOP)/3_3_place.odb,$(TOP)/3_4_repair.odb))
 $(eval $(call top_stage,3_5_report,flow/mvu_top/report_placed.tcl,$(TOP)/3_4_repair.odb,$(TOP)/reports/3_placed_summary.rpt))
 
-views-top: $(TOP_VIEW_LEF)
+views-top: $(TOP_VIEW_LEF) $(TOP_VIEW_TYP_LIB) $(TOP_VIEW_FAST_LIB)
 
 floorplan-top: $(TOP)/2_3_scan_swap.odb
 

@@ -4,6 +4,8 @@
 set kit_dir build/kit
 set threads 8
 set corner_slow slow_1p08V_125C
+set corner_typical typ_1p20V_25C
+set corner_fast fast_1p32V_m40C
 set site CoreSite
 # Sizing keeps every flop on the one scan flop, so its larger twins stay out too.
 set layout_dont_use {
@@ -67,3 +69,33 @@ set setup_margin 0.0
 # placed timing report
 set report_derate 0.05
 set report_setup_uncertainty 0.25
+
+# clock trees and the repair after them
+# The kit's fanout limit of 8 holds for the tree's leaves too.
+set clock_leaf_fanout 8
+set clock_max_skew 0.2
+# Sign-off extracts the slow corner with about 11% more wire capacitance than the layout's
+# own extraction, which costs the long band routes up to 0.5 ns, so setup keeps 0.4 ns in hand.
+set clock_setup_margin 0.4
+set clock_hold_margin 0.05
+# The same wires take slews and loads about a tenth over the layout's own reading.
+set slew_margin 20
+set cap_margin 20
+set partition_clock_driver sg13g2_buf_8
+set partition_clock_delay sg13g2_buf_1
+set partition_clock_step 0.1
+set partition_clock_most_stages 20
+
+# global routing
+set diode_cell sg13g2_antennanp
+set diode_pin A
+# Metal2 carries the drops to pins, so it keeps more in hand than the layers of the long runs.
+set route_layer_adjustments {Metal2 0.3 Metal3 0.15 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+set route_setup_margin 0.4
+set route_hold_margin 0.05
+
+# detailed routing and fill
+set antenna_ratio_margin 10
+set route_seed 1
+# Decap cells break the kit's Metal1 spacing rule, so only plain fill is used.
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
