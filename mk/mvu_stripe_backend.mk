@@ -6,7 +6,7 @@ KLAYOUT ?= klayout
 HANDOFF := $(STRIPE)/handoff
 BACKEND_COMMON = flow/corners.tcl $(LAYOUT_COMMON)
 
-.PHONY: cts-stripe route-stripe gds-stripe handoff-stripe stages-stripe test-backend-checks
+.PHONY: cts-stripe route-stripe gds-stripe handoff-stripe stages-stripe clock-stripe test-backend-checks
 
 # $(call backend_stage,STAGE,SCRIPT,INPUT,OUTPUT,FURTHER_INPUTS)
 define backend_stage
@@ -93,3 +93,17 @@ test-backend-checks: $(STRIPE)/final.odb
 		echo "the stage table passed figures without a DRC count"; exit 1; fi
 	@grep -H "lacks drc" $(BACKEND_CASES)/no_drc.log
 	@echo "the global route's gate, the GDS and the stage table fail on their bad inputs"
+
+# clock insertion delay, skew and bank lead of the final layout, a corner a session
+CLOCK_CORNERS := slow fast
+define clock_figures
+INPUTS_stripe_clock_$(1) = flow/clock_figures.tcl $(STRIPE)/final.odb $(BACKEND_COMMON)
+$(SUMS)/stripe_clock_$(1).sum: $(STRIPE)/final.odb $(KIT)/kit.done
+$(STRIPE)/reports/7_clock_$(1).figures: $(SUMS)/stripe_clock_$(1).sum
+	@mkdir -p $(STRIPE)/logs
+	$(STRIPE_ENV) CLOCK_CORNER=$(1) $$(call layout_stage,flow/clock_figures.tcl,$(STRIPE)/logs/7_clock_$(1).log)
+endef
+$(foreach corner,$(CLOCK_CORNERS),$(eval $(call clock_figures,$(corner))))
+
+clock-stripe: $(foreach corner,$(CLOCK_CORNERS),$(STRIPE)/reports/7_clock_$(corner).figures)
+	@cat $^
