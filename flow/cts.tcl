@@ -103,7 +103,7 @@ set splitter [branch_cell $bank_clock_buffer bank_clk_splitter $mouth_x $split_y
 set index 0
 dict for {pair place} $channels {
     set channel_net [branch_net bank_clk_channel_$index]
-    branch_cell $bank_clock_channel_buffer bank_clk_channel_$index {*}$place $split_net $channel_net
+    branch_cell $bank_clock_channel_buffer bank_clk_channel_buffer_$index {*}$place $split_net $channel_net
     foreach bank $pair { [$bank findITerm A_CLK] connect $channel_net }
     incr index
 }
@@ -125,7 +125,7 @@ proc try_stage {master index feed} {
     set input [$splitter findITerm A]
     $input disconnect
     $input connect $stage_net
-    set stage [branch_cell $master bank_clk_delay_$index $mouth_x $split_y $feed $stage_net]
+    set stage [branch_cell $master bank_clk_delay_stage_$index $mouth_x $split_y $feed $stage_net]
     detailed_placement
     return [list $stage $stage_net]
 }
