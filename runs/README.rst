@@ -80,6 +80,26 @@ Area is the core area; utilization counts cells and macros over the core.
      - not run
      - die 6,115 x 2,166 um, band 25%
      - d7a9d74
+   * - `B1 <b1_stripe_backend.rst>`_
+     - partition
+     - routed, GDS, views
+     - +0.251 (sign-off +0.193)
+     - 0
+     - +0.096 (sign-off +0.100)
+     - 45
+     - 0
+     - 2,875,000, 51.6%
+     - 48933f7
+   * - `T2 <t2_top_backend.rst>`_
+     - top
+     - routed, GDS, views, flat timing
+     - +1.689 (flat +0.251)
+     - 0
+     - +0.072 (flat +0.007)
+     - 0
+     - 0
+     - die 13,245,106
+     - 48933f7
 
 Verification runs: `M1 <m1_mutants.rst>`_ (mutants and coverage at both
 levels).
