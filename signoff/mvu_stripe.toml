@@ -35,3 +35,11 @@ output_ns = [0.0, 20.0]
 name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 20.0
+
+# Scan flops and their chains are added in layout, after synthesis. In functional
+# mode scan_en is 0; the shift mode is tested by the project's scan shift simulation.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are stitched in layout, after synthesis"

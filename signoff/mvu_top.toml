@@ -24,3 +24,11 @@ name = "mvu_stripe"
 lef = "build/mvu_top/views/mvu_stripe.lef"
 gds = "build/mvu_stripe/final.gds"
 lib = { slow = "build/mvu_top/views/mvu_stripe_slow_1p08V_125C.lib", typical = "build/mvu_top/views/mvu_stripe_typ_1p20V_25C.lib", fast = "build/mvu_top/views/mvu_stripe_fast_1p32V_m40C.lib" }
+
+# Scan flops and their chains are added in layout, after synthesis. In functional
+# mode scan_en is 0; the shift mode is tested by the project's scan shift simulation.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are stitched in layout, after synthesis"

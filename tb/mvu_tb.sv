@@ -58,8 +58,16 @@ module mvu_tb;
     always @(posedge ring_clk) ring_cycle <= ring_cycle + 1;
 
     // design
-    logic        rst_n = 1'b0;
-    logic        ring_rst_n = 1'b0;
+    logic        rst_n = 1'b1;
+    logic        ring_rst_n = 1'b1;
+
+    // Both resets fall just after time zero, so that they act asynchronously before the
+    // first clock edge, whatever state the registers start in.
+    initial begin
+        #1ps;
+        rst_n = 1'b0;
+        ring_rst_n = 1'b0;
+    end
     logic [31:0] s_luma_tdata = '0;
     logic        s_luma_tvalid = 1'b0;
     logic        s_luma_tuser = 1'b0;
