@@ -43,3 +43,18 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are stitched in layout, after synthesis"
+
+# Bits 31:24 of a block-vector beat carry nothing, and the widest configuration
+# value is a 14-bit penalty. The partition uses the reset as it arrives, since the
+# top's synchronizer already bypasses it in test mode, so test_mode has no load here.
+[[allow]]
+what = "unread_input"
+names = ["bvec_data[24]", "bvec_data[25]", "bvec_data[26]", "bvec_data[27]",
+         "bvec_data[28]", "bvec_data[29]", "bvec_data[30]", "bvec_data[31]",
+         "cfg_data[14]", "cfg_data[15]", "test_mode"]
+reason = "unused bits of the vector beat and of the configuration word, and the test mode port that only the top's reset bypass needs"
+
+# The kit's extra DRC rules run on one core and take over an hour on this die; a
+# release leaves them out above 10,000 cells, and every run prints that they are off.
+[decks]
+extra_rules = false

@@ -32,3 +32,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are stitched in layout, after synthesis"
+
+# The kit's extra DRC rules run on one core and take over an hour on this die; a
+# release leaves them out above 10,000 cells, and every run prints that they are off.
+[decks]
+extra_rules = false
