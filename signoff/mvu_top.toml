@@ -37,3 +37,42 @@ reason = "scan flops and chains are stitched in layout, after synthesis"
 # release leaves them out above 10,000 cells, and every run prints that they are off.
 [decks]
 extra_rules = false
+
+# clock-domain crossings
+# Status flags, the commit handshake and the snapshot handshake cross through
+# two-stage synchronizers of the receiving domain.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_commit.commit_ack", "u_commit.need_commit", "u_histogram.overrun_flag", "u_histogram.snap_ack_done", "u_histogram.snap_valid", "u_input.discard_flag", "u_output.overflow_flag", "u_ring_node.commit_request", "u_ring_node.snap_ack_request", "u_stripe*.stat_flags"]
+reason = "level flags and four-phase handshakes, each bit through its own two-stage synchronizer"
+
+# Each reset asserts asynchronously and is released through its own domain's synchronizer.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.stage1", "u_core_reset.stage2"]
+modes = ["func"]
+reason = "the core reset input, released through the core's reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset.stage1", "u_ring_reset.stage2"]
+modes = ["func"]
+reason = "the ring reset input, released through the ring node's reset synchronizer"
+
+# The snapshot is held while the synchronized snap_valid is high, and the ring node
+# selects it for a read only then.
+[[crossing]]
+scheme = "qualified"
+from = ["u_histogram.snapshot"]
+to = ["u_ring_node.ring_out_data"]
+reason = "held histogram snapshot, read by the ring node only while the synchronized snap_valid is high"
+
+# The configuration set is held while the ring's commit request is high, and the core
+# copies it only on the synchronized request.
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.clear_request", "u_ring_node.frame_blocks", "u_ring_node.penalty"]
+to = ["u_commit.staging"]
+reason = "configuration set held by the ring node during a commit, copied by the core on the synchronized request"

@@ -10,6 +10,17 @@ read_timing
 # Every port that switches gets a buffer of its own. The test inputs, held by case analysis,
 # are left to the repair below.
 buffer_ports
+
+# The resets feed only their synchronizers and the test bypass, and buffer_ports passes
+# them over, while later repair removes the slew buffers that stood there. Each gets a
+# buffer of its own here, kept from repair, since every port that switches needs one.
+foreach port [get_ports -quiet {rst_n ring_rst_n}] {
+    set name [get_full_name $port]
+    set loads [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter "direction == input"]
+    insert_buffer -buffer_cell $port_buffer -load_pins $loads -buffer_name ${name}_input \
+        -net_name ${name}_buffered
+    set_dont_touch [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == input"]]
+}
 detailed_placement
 estimate_parasitics -placement
 

@@ -74,6 +74,7 @@ set report_setup_uncertainty 0.25
 # The kit's fanout limit of 8 holds for the tree's leaves too.
 set clock_leaf_fanout 8
 set clock_max_skew 0.2
+set port_buffer sg13g2_buf_4
 # Sign-off extracts the slow corner with about 11% more wire capacitance than the layout's
 # own extraction, which costs the long band routes up to 0.5 ns, so setup keeps 0.4 ns in hand.
 set clock_setup_margin 0.4
