@@ -1,10 +1,10 @@
 #!/usr/bin/env python3
 """Scan hand-off views for the withdrawn 1024x64 SRAM.
 
-usage: check_withdrawn.py FOLDER...
-Every netlist, LEF, Liberty and DEF below the folders is read. The check fails
-if any names the withdrawn shape, if a folder is missing, or if no view of some
-kind is found at all.
+usage: check_withdrawn.py FOLDER_OR_FILE...
+Every netlist, LEF, Liberty and DEF given, or below the folders given, is read.
+The check fails if any names the withdrawn shape, if a path is missing, or if no
+view of some kind is found at all.
 """
 import pathlib
 import sys
@@ -20,9 +20,10 @@ def main():
     found = {kind: 0 for kind in KINDS.values()}
     hits = []
     for folder in folders:
-        if not folder.is_dir():
+        if not folder.exists():
             sys.exit(f"withdrawn: {folder} does not exist")
-        for path in sorted(folder.rglob("*")):
+        paths = [folder] if folder.is_file() else sorted(folder.rglob("*"))
+        for path in paths:
             kind = KINDS.get(path.suffix)
             if kind is None or not path.is_file():
                 continue
