@@ -135,7 +135,7 @@ equiv-stripe: $(STRIPE)/equiv/proved
 SIGNOFF ?= signoff
 CI := $(BUILD)/ci
 comma := ,
-CI_CHECKS := lock$(comma)design$(comma)bench$(comma)mutants
+CI_CHECKS := lock$(comma)design$(comma)bench$(comma)mutants$(comma)coverage
 
 function-stripe:
 	$(SIGNOFF) run signoff/mvu_stripe.toml --only $(CI_CHECKS) -j $(THREADS) --out $(CI)/function_stripe

@@ -84,16 +84,16 @@ is tb/mvu_tb.sv).
      - minor
      - The banks are clocked about 0.5 ns ahead of the logic; mux selects
        registered a cycle early; trunks on Metal5.
-     - placed timing of the read path at the slow corner, in the first
-       placement's run record
+     - placed timing of the read path at the slow corner (runs P1 to P4),
+       and the bank lead on the routed partition (0.462 ns, run B1)
    * - DR-8
      - The outline sized from synthesized area lands near 56% after the
        clock tree and repair add about 20%.
      - minor
      - Utilization is measured on the routed partition, and the outline is
        set at RTL freeze.
-     - the floorplan check script on the placed partition (routed: not yet
-       run)
+     - the floorplan check script on the stitched partition, and the
+       utilization of the routed partition (51.6%, run B1)
    * - DR-9
      - In-range costs saturated at 16,383, the out-of-range cost, so on a tie
        an out-of-range candidate with a lower index won.

@@ -35,12 +35,13 @@ partition's SPEF read by path, one session a mode and corner.
 ====== ====== ========== ==========
 mode   corner setup WNS  hold WNS
 ====== ====== ========== ==========
-func   slow   +0.251     +0.250
-func   fast   +3.034     +0.007
-shift  slow   +19.276    +0.250
-shift  fast   +25.574    +0.007
+func   slow   +0.251     +0.238
+func   fast   +2.987     +0.008
+shift  slow   +19.276    +0.238
+shift  fast   +25.554    +0.008
 ====== ====== ========== ==========
 
 The worst setup path is the partition's own bank read; the worst hold path is
-the top's output port ``m_vout_tdata``, with 7 ps to spare at the fast corner.
+the top's output port ``m_vout_tdata``, with 8 ps to spare at the fast corner.
+The figures are from the layout with both reset ports buffered (see SO2).
 Die 6,115.20 x 2,165.94 um (13,245,106 um2), 2.8:1, channels of 40 um.
