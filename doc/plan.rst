@@ -58,17 +58,17 @@ testbench's scoreboard uses it.
 Levels and data flow
 --------------------
 
-============ ============= =========================================================
-level        module        contents
-============ ============= =========================================================
+============ ============== =========================================================
+level        module         contents
+============ ============== =========================================================
 partition    ``mvu_stripe`` one 480-pixel stripe: input capture, line store (four
-                           512x64 banks), candidate field (one 256x32), read
-                           schedule, window alignment, two evaluators,
-                           compare-select, line schedule, configuration copy
+                            512x64 banks), candidate field (one 256x32), read
+                            schedule, window alignment, two evaluators,
+                            compare-select, line schedule, configuration copy
 top          ``mvu_top``    input registers and broadcast, vector ready and frame
-                           pairing, gather and output FIFO, histograms, register
-                           ring node, reset synchronizers, four stripes
-============ ============= =========================================================
+                            pairing, gather and output FIFO, histograms, register
+                            ring node, reset synchronizers, four stripes
+============ ============== =========================================================
 
 Stripe k (``u_stripe0`` to ``u_stripe3``, ``stripe_id`` = k) owns output
 columns 480k to 480k+479 and stores columns 480k-100 to 480k+579, 85 words of
@@ -324,12 +324,12 @@ to confirm it.
 Clocks, resets and modes
 ------------------------
 
-============ ========= ========== ========== ==============================
-clock        port      func       shift      domain
-============ ========= ========== ========== ==============================
-``clk``      ``clk``   8.474 ns   40 ns      everything but the ring node
-``ring_clk`` ``ring_clk`` 40 ns   40 ns      ring node, top only
-============ ========= ========== ========== ==============================
+============ ============ ========== ========== ==============================
+clock        port         func       shift      domain
+============ ============ ========== ========== ==============================
+``clk``      ``clk``      8.474 ns   40 ns      everything but the ring node
+``ring_clk`` ``ring_clk`` 40 ns      40 ns      ring node, top only
+============ ============ ========== ========== ==============================
 
 The clocks are asynchronous. Each reset (``rst_n``, ``ring_rst_n``) is
 asserted asynchronously and released through a two-stage synchronizer of its

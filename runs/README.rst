@@ -104,6 +104,10 @@ Area is the core area; utilization counts cells and macros over the core.
 Verification runs: `M1 <m1_mutants.rst>`_ (mutants and coverage at both
 levels).
 
+Sign-off runs: `SO1 <so1_stripe_signoff.rst>`_ (the partition, SIGNOFF PASS)
+and `SO2 <so2_top_signoff.rst>`_ (the top). Their recorded figures are in
+``signoff.csv``, which the sign-off command writes with ``--record``.
+
 Pictures: ``mvu_stripe_placed.png`` (P4) and ``mvu_top_placed.png`` (T1), made
 by ``scripts/picture.py`` from the placed DEFs. Macros and partitions are dark,
 standard cells are shaded by density.

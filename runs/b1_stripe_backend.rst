@@ -23,7 +23,7 @@ between rails. The offset is now 1.89 um.
 ============== ========== ========== ======== ======== ===== ========== =====
 stage          setup WNS  setup TNS  hold WNS overflow DRC   cell area  util.
 ============== ========== ========== ======== ======== ===== ========== =====
-placed         +0.256     0          not run  not run  no    (ideal clock)
+placed         +0.256     0          not run  not run  no    not run    50%
 tree           -0.193     -0.193     0.076    no       no    828,851    51.4%
 tree repair    +0.277     0          0.088    no       no    822,288    51.2%
 global route   +0.335     0          0.100    45       no    827,620    51.4%

@@ -5,14 +5,14 @@ The top's clock tree, routing, fill, GDS with the four partitions merged, and
 hand-off views, on the partition's final views from B1 (``make handoff-top
 final-top flat-timing``).
 
-============== ========== ========== ================= ======== ===== ============
+============== ========== ========== ================== ======== ===== ============
 stage          setup WNS  setup TNS  hold WNS slow/fast overflow DRC   cells
-============== ========== ========== ================= ======== ===== ============
-placed         +1.486     0          not run           no       no    8,029
-tree           +1.679     0          0.269 / 0.076     no       no    8,530
-global route   +1.704     0          0.252 / 0.055     0        no    9,369
-routed, final  +1.689     0          0.250 / 0.072     no       0     9,369
-============== ========== ========== ================= ======== ===== ============
+============== ========== ========== ================== ======== ===== ============
+placed         +1.486     0          not run            no       no    8,029
+tree           +1.679     0          0.269 / 0.076      no       no    8,530
+global route   +1.704     0          0.252 / 0.055      0        no    9,369
+routed, final  +1.689     0          0.250 / 0.072      no       0     9,369
+============== ========== ========== ================== ======== ===== ============
 
 The tree builder counted the partitions' insertion delay from their views but
 balanced against the longest, which left the partitions' registers 0.5 to

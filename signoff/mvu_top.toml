@@ -33,8 +33,9 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are stitched in layout, after synthesis"
 
-# The kit's extra DRC rules run on one core and take over an hour on this die; a
-# release leaves them out above 10,000 cells, and every run prints that they are off.
+# The kit's extra DRC rules run on one core and take about an hour on this die. The
+# setting leaves them out only above 10,000 cells, and the top has fewer of its own,
+# so they run here; every run prints which way it went.
 [decks]
 extra_rules = false
 
