@@ -28,6 +28,12 @@ modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.25]
 
+# outline fixed at RTL freeze: 3 wide by 4 tall, with the routed partition's
+# cells and macros (1,484,090 um2) at 53% of the core and 10 um margins
+[[goal]]
+figure = "die_area_um2"
+max = 2875000
+
 # line-store banks and candidate field
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"

@@ -98,6 +98,12 @@ figure = "bench_latency_cycles"
 min = 9600
 max = 9600
 
+# outline fixed at RTL freeze: four stripes at 53% in a row with 40 um channels,
+# the north band of the top's logic, and 20 um margins, about 2.8:1
+[[goal]]
+figure = "die_area_um2"
+max = 12950000
+
 # line-store banks and candidate field inside the stripes
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
