@@ -68,8 +68,18 @@ $(STRIPE)/reports/6_view_$(1).figures: $(SUMS)/stripe_view_$(1).sum
 endef
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_view,$(corner))))
 
-handoff-stripe: $(HANDOFF)/mvu_stripe.lef $(foreach corner,$(HANDOFF_CORNERS),$(STRIPE)/reports/6_view_$(corner).figures)
-	@ls $(HANDOFF)
+$(HANDOFF)/mvu_stripe.gds: $(STRIPE)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+STRIPE_HANDOFF_VIEWS := $(addprefix $(HANDOFF)/mvu_stripe,.gds .lef .v .spef .func.sdc .shift.sdc \
+	_slow_1p08V_125C.lib _typ_1p20V_25C.lib _fast_1p32V_m40C.lib)
+
+# The top's partition views depend on this target, so the Liberty files are reached
+# through their figures, never named here.
+handoff-stripe: $(HANDOFF)/mvu_stripe.lef $(HANDOFF)/mvu_stripe.gds \
+	$(foreach corner,$(HANDOFF_CORNERS),$(STRIPE)/reports/6_view_$(corner).figures)
+	@ls -l $(HANDOFF)
 
 # figures of every stage, for the runs table
 stages-stripe:

@@ -17,7 +17,7 @@ $(4): $(SUMS)/top_$(1).sum
 	$(TOP_ENV) $$(call layout_stage,$(2),$(TOP)/logs/$(1).log)
 endef
 
-.PHONY: cts-top grt-top route-top final-top handoff-top flat-timing test-flat-timing
+.PHONY: cts-top grt-top route-top final-top handoff-top handoff flat-timing test-flat-timing
 
 # clock trees, global and detailed routing
 $(eval $(call top_backend_stage,4_1_clock_tree,flow/mvu_top/clock_tree.tcl,$(TOP)/3_4_repair.odb,$(TOP)/4_1_clock_tree.odb))
@@ -62,8 +62,29 @@ $(addprefix $(TOP_HANDOFF)/mvu_top,.v .func.sdc .shift.sdc .lef): $(TOP_HANDOFF)
 $(TOP_HANDOFF)/mvu_top.gds: $(TOP)/final.gds $(TOP_HANDOFF)/mvu_top.spef
 	cp $< $@
 
-handoff-top: $(TOP_HANDOFF)/mvu_top.spef $(TOP_HANDOFF)/mvu_top.gds
-	@ls $(TOP_HANDOFF)
+# timing view a corner, each in a session of its own, on the partition's view at that
+# corner and the parasitics above
+# $(call top_view,CORNER,SUFFIX,PARTITION_VIEW)
+define top_view
+INPUTS_top_7_2_view_$(1) = flow/mvu_top/handoff_view.tcl $(TOP)/final.odb $(TOP_HANDOFF)/mvu_top.spef $(3) \
+	constraints/mvu_top.func.sdc $(TOP_BACKEND_COMMON)
+$(SUMS)/top_7_2_view_$(1).sum: $(TOP)/final.odb $(TOP_HANDOFF)/mvu_top.spef $(3) $(TOP_VIEW_FAST_LIB) $(KIT)/kit.done
+$(TOP_HANDOFF)/mvu_top_$(2).lib: $(SUMS)/top_7_2_view_$(1).sum
+	@mkdir -p $(TOP)/logs
+	$(TOP_ENV) VIEW_CORNER=$(1) $$(call layout_stage,flow/mvu_top/handoff_view.tcl,$(TOP)/logs/7_2_view_$(1).log)
+endef
+$(eval $(call top_view,slow,slow_1p08V_125C,$(TOP_VIEW_LIB)))
+$(eval $(call top_view,typical,typ_1p20V_25C,$(TOP_VIEW_TYP_LIB)))
+$(eval $(call top_view,fast,fast_1p32V_m40C,$(TOP_VIEW_FAST_LIB)))
+
+TOP_HANDOFF_VIEWS := $(addprefix $(TOP_HANDOFF)/mvu_top,.gds .lef .v .spef .func.sdc .shift.sdc \
+	_slow_1p08V_125C.lib _typ_1p20V_25C.lib _fast_1p32V_m40C.lib)
+
+handoff-top: $(TOP_HANDOFF_VIEWS)
+	@ls -l $(TOP_HANDOFF)
+
+# both levels, every view from its final layout
+handoff: handoff-stripe handoff-top
 
 # flat timing
 # Both levels' netlists and parasitics, each mode at each corner in a session of its own.

@@ -7,14 +7,30 @@ SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 12
 
 # hand-off views and final layouts of both levels, with the withdrawn SRAM nowhere in them
-check-withdrawn: handoff-stripe handoff-top
-	$(PYTHON) scripts/check_withdrawn.py $(STRIPE)/handoff $(TOP)/handoff $(TOP)/views \
-		$(STRIPE)/final.def $(TOP)/final.def
+# Each view is also named alone, so that a missing one fails the scan.
+check-withdrawn: handoff
+	$(PYTHON) scripts/check_withdrawn.py $(STRIPE_HANDOFF_VIEWS) $(TOP_HANDOFF_VIEWS) \
+		$(STRIPE)/handoff $(TOP)/handoff $(TOP)/views $(STRIPE)/final.def $(TOP)/final.def
 
+# The scan must fail on each bad view under tests/cases, on a kind of view that it
+# never saw and on a view that is missing.
+WITHDRAWN_CASES := $(BUILD)/withdrawn_cases
+WITHDRAWN_BAD := $(wildcard tests/cases/withdrawn_handoff/*)
 test-withdrawn:
-	@if $(PYTHON) scripts/check_withdrawn.py tests/cases/withdrawn_handoff; then \
-		echo "the withdrawn-shape scan passed a view that names the 1024x64"; exit 1; fi
-	@echo "the withdrawn-shape scan fails on its bad input"
+	@mkdir -p $(WITHDRAWN_CASES)
+	@if $(PYTHON) scripts/check_withdrawn.py tests/cases/withdrawn_handoff > $(WITHDRAWN_CASES)/views.log; then \
+		echo "the withdrawn-shape scan passed views that name the 1024x64"; exit 1; fi
+	@for view in $(WITHDRAWN_BAD); do grep -q "^FAIL $$view (" $(WITHDRAWN_CASES)/views.log \
+		|| { echo "the withdrawn-shape scan missed $$view"; exit 1; }; done
+	@if $(PYTHON) scripts/check_withdrawn.py tests/cases/withdrawn_handoff/mvu_stripe.v > $(WITHDRAWN_CASES)/kinds.log; then \
+		echo "the withdrawn-shape scan passed a netlist alone"; exit 1; fi
+	@grep -q "^FAIL no LEF, Liberty, DEF, GDS, SPEF, SDC view found" $(WITHDRAWN_CASES)/kinds.log \
+		|| { echo "the withdrawn-shape scan did not miss the other kinds"; exit 1; }
+	@if $(PYTHON) scripts/check_withdrawn.py tests/cases/withdrawn_handoff tests/cases/withdrawn_handoff/absent.lib \
+		> $(WITHDRAWN_CASES)/absent.log; then echo "the withdrawn-shape scan passed a missing view"; exit 1; fi
+	@grep -q "^FAIL tests/cases/withdrawn_handoff/absent.lib does not exist" $(WITHDRAWN_CASES)/absent.log \
+		|| { echo "the withdrawn-shape scan did not name the missing view"; exit 1; }
+	@echo "the withdrawn-shape scan fails on $(words $(WITHDRAWN_BAD)) bad views, on kinds not seen and on a missing view"
 
 test-checks: test-withdrawn
 
