@@ -15,3 +15,10 @@ if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
     set bank_cells [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_1P_512x64_c2_bm_bist"]
     set_clock_latency 0.0 [get_pins -of_objects $bank_cells -filter "name == A_CLK"]
 }
+
+# hold into the macros
+# Hold repair keeps 0.1 ns in hand into the banks and the field, whose fast-corner
+# view stands in for -40 C, and only 0.03 ns at the registers. The difference is
+# added to the hold uncertainty at the macros' clock pins.
+set macro_cells [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_1P_*"]
+set_clock_uncertainty -hold 0.12 [get_pins -of_objects $macro_cells -filter "name == A_CLK"]

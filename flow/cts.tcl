@@ -12,33 +12,11 @@ foreach group [$block getGroups] { odb::dbGroup_destroy $group }
 foreach region [$block getRegions] { odb::dbRegion_destroy $region }
 
 # cells stranded in the channels
-# Repair put buffers of nets that pass over the bank column into the channels, where
-# their wires can leave only by the channel's mouth or over the macros. Every cell in
-# the column's span that has no net to a macro moves to the mouth, east of the column.
 set banks [instances_of $bank_master]
 set column_right [[[lindex $banks 0] getBBox] xMax]
-set column_bottom [[[lindex $banks end] getBBox] yMin]
-set column_top [[[lindex $banks 0] getBBox] yMax]
 set mouth_x [expr {$column_right + [dbu [expr {$macro_halo + $mouth_offset}]]}]
-set moved 0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || [$inst isFixed]} continue
-    lassign [$inst getLocation] x y
-    if {$x >= $column_right || $y < $column_bottom || $y > $column_top} continue
-    set to_macro 0
-    foreach term [$inst getITerms] {
-        set net [$term getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-        foreach other [$net getITerms] {
-            if {[[[$other getInst] getMaster] isBlock]} { set to_macro 1 }
-        }
-    }
-    if {$to_macro} continue
-    $inst setLocation $mouth_x $y
-    incr moved
-}
-puts "clock tree: $moved cells moved from the channels to their mouths"
+set moved [clear_channels]
+puts "clock tree: $moved cells moved from the channels east of the column"
 detailed_placement
 
 # banks off the tree

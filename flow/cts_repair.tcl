@@ -9,6 +9,7 @@ set_max_transition $repair_max_slew [current_design]
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+puts "repair: [clear_channels] cells moved from the channels east of the column"
 detailed_placement
 check_placement
 

@@ -31,8 +31,9 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set site_width [microns [$row_site getWidth]]
 set row_height [microns [$row_site getHeight]]
+# The height is rounded down to whole rows, so that the die stays within its outline goal.
 set core_width [expr {ceil(sqrt($core_area * $core_aspect) / $site_width) * $site_width}]
-set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
+set core_height [expr {floor($core_area / $core_width / $row_height) * $row_height}]
 puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" \
     $cell_area $macro_area $core_width $core_height]
 
@@ -68,26 +69,37 @@ proc row_below {y} {
     expr {$core_bottom + floor(($y - $core_bottom) / $row_height + 1e-6) * $row_height}
 }
 
+# The column's east edge lies on a boundary of the router's gcells, which are 15 tracks
+# of Metal2 wide. A gcell that it cut kept only part of its vertical tracks, just where
+# the channels' wires turn.
+set gcell_width [expr {15 * $track_pitch_x}]
+set column_width [microns [[[lindex $banks 0] getMaster] getWidth]]
+set column_left [expr {ceil(($core_left + $column_width) / $gcell_width) * $gcell_width - $column_width}]
+
 proc place_in_column {inst top orientation} {
-    global core_left
+    global column_left
     set height [microns [[$inst getMaster] getHeight]]
     set bottom [row_below [expr {$top - $height}]]
-    place_macro -macro_name [$inst getName] -location [list $core_left $bottom] \
+    place_macro -macro_name [$inst getName] -location [list $column_left $bottom] \
         -orientation $orientation -exact
     $inst setPlacementStatus FIRM
     return $bottom
 }
 
-set edge [expr {$core_top - $field_channel}]
-set edge [place_in_column [lindex $fields 0] $edge $field_orientation]
+# The column is centred in the core's height, so that the read datapath region east
+# of it reaches as far north as south of the banks.
 set gaps [list $macro_gap $bank_channel $macro_gap $bank_channel]
+set column_height [expr {[microns [[[lindex $fields 0] getMaster] getHeight]] \
+    + 4 * [microns [[[lindex $banks 0] getMaster] getHeight]] + [tcl::mathop::+ {*}$gaps]}]
+set edge [expr {min($core_top - $field_channel, ($core_top + $core_bottom + $column_height) / 2)}]
+set edge [place_in_column [lindex $fields 0] $edge $field_orientation]
 foreach bank $banks orientation $bank_orientations gap $gaps {
     set edge [place_in_column $bank [expr {$edge - $gap}] $orientation]
 }
 if {$edge < $core_bottom} {
     error "floorplan: the bank column needs [expr {$core_bottom - $edge}] um more core height"
 }
-set column_right [expr {$core_left + [microns [[[lindex $banks 0] getMaster] getWidth]]}]
+set column_right [expr {$column_left + $column_width}]
 
 # keep-outs
 # Rows stop a halo short of every macro. The channels and the field's pin side take
@@ -99,11 +111,20 @@ proc soft_blockage {left bottom right top} {
     $blockage setSoft
 }
 set field_box [[lindex $fields 0] getBBox]
-soft_blockage $core_left [microns [$field_box yMax]] [microns [$field_box xMax]] $core_top
+soft_blockage $core_left [microns [$field_box yMax]] [microns [$field_box xMax]] \
+    [expr {[microns [$field_box yMax]] + $field_channel}]
 foreach {upper lower} $banks {
     soft_blockage $core_left [microns [[$lower getBBox] yMax]] $column_right \
         [microns [[$upper getBBox] yMin]]
 }
+
+# lane beside the column
+# The write data and addresses reach all four banks, so their wires run between the
+# two channels' mouths along the column's east edge, and the read data turns north and
+# south there into the datapath. Repeaters that repair put at the first site east of the
+# column strung those wires along its edge, and the gcells at its corners overflowed.
+# A lane along the column takes no cells at all, so its tracks stay free for them.
+odb::dbBlockage_create $block {*}[lmap value [lane_box] { dbu $value }]
 
 # read datapath region
 # The bank mux, the stream registers and frame n's window take every bank's read
@@ -114,10 +135,6 @@ foreach {upper lower} $banks {
 # crossed the region's edge, and so is the line schedule, whose head pointer ran
 # a loop of wire round the column between the input pins and its entries.
 set region [odb::dbRegion_create $block read_datapath]
-set region_bottom [[[lindex $banks end] getBBox] yMin]
-set region_top [[[lindex $banks 0] getBBox] yMax]
-odb::dbBox_create $region [dbu [expr {$column_right + $macro_halo}]] $region_bottom \
-    [dbu $core_right] $region_top
 set group [odb::dbGroup_create $region read_datapath]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} continue
@@ -197,6 +214,25 @@ puts "floorplan: $joined cells join the region by their connection to the macros
 set registers [lmap inst [$group getInsts] { expr {[[$inst getMaster] isSequential] ? $inst : [continue]} }]
 set joined [join_group $group [gate_cone [lindex [signal_terms $registers] 0] 1]]
 puts "floorplan: $joined gates join the region behind its registers"
+
+# The region is centred on the banks, and is as tall as its members need at their
+# grown size. Held to the banks' height alone, it was filled to 96% and
+# overflowed in global routing while the south of the core stayed empty.
+set member_area 0.0
+foreach inst [$group getInsts] {
+    set master [$inst getMaster]
+    if {[$master getName] in $plain_flops} { set master $scan_master }
+    set member_area [expr {$member_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+set region_left [expr {$column_right + $macro_halo}]
+set region_height [expr {$cell_growth * $member_area / $read_datapath_utilization / ($core_right - $region_left)}]
+set banks_middle [expr {([microns [[[lindex $banks 0] getBBox] yMax]] + [microns [[[lindex $banks end] getBBox] yMin]]) / 2}]
+set region_bottom [expr {max($core_bottom, [row_below [expr {$banks_middle - $region_height / 2}]])}]
+set region_top [expr {min($core_top, $region_bottom + $region_height)}]
+set region_bottom [expr {max($core_bottom, [row_below [expr {$region_top - $region_height}]])}]
+odb::dbBox_create $region [dbu $region_left] [dbu $region_bottom] [dbu $core_right] [dbu $region_top]
+puts [format "floorplan: read datapath region %.0f um2 of cells in %.2f x %.2f um" \
+    $member_area [expr {$core_right - $region_left}] [expr {$region_top - $region_bottom}]]
 
 # pins on the north edge
 # Inputs take the west half and outputs the east half, with the clock in the centre.

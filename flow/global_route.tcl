@@ -54,16 +54,22 @@ set_max_transition $repair_max_slew [current_design]
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+puts "repair: [clear_channels] cells moved from the channels east of the column"
 detailed_placement
 file delete $congestion_report
 global_route -end_incremental -congestion_report_file $congestion_report
 
 # overflow, as the sum of the congestion report's entries
-if {![file exists $congestion_report]} { error "global route: no congestion report" }
-set channel [open $congestion_report]
+# The router writes the report only where congestion is left, so a route with no report
+# counts as no overflow, but only if it has routes at all.
 set overflow 0
-foreach {match count} [regexp -all -inline {congestion:(\d+)} [read $channel]] { incr overflow $count }
-close $channel
+if {[file exists $congestion_report]} {
+    set channel [open $congestion_report]
+    foreach {match count} [regexp -all -inline {congestion:(\d+)} [read $channel]] { incr overflow $count }
+    close $channel
+} elseif {![grt::have_routes]} {
+    error "global route: no routes and no congestion report"
+}
 
 estimate_parasitics -global_routing
 save_stage 5_1_global_route

@@ -18,8 +18,20 @@ define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1 -starts_with PO
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer Metal5 -width $strap5_width -pitch $strap5_pitch \
     -offset $strap5_offset -spacing [expr {$strap5_pitch / 2 - $strap5_width}]
+# Every TopMetal1 strap takes the rails up through via stacks, and a gcell under one
+# keeps only two thirds of its vertical tracks. So one strap runs in the halo east of
+# the bank column, where no rail needs a stack, and the gcells at the column's corners,
+# where the channels' wires turn, keep all of theirs.
+set block [ord::get_db_block]
+set core_left [microns [[$block getCoreArea] xMin]]
+set column_right [microns [[[lindex [instances_of $bank_master] 0] getBBox] xMax]]
+set strap_top_step [expr {$strap_top_pitch / 2}]
+set strap_top_offset [expr {fmod($column_right + $macro_halo / 2 - $core_left, $strap_top_step)}]
+if {$strap_top_offset < $strap_top_width} {
+    set strap_top_offset [expr {$strap_top_offset + $strap_top_step}]
+}
 add_pdn_stripe -grid core -layer TopMetal1 -width $strap_top_width -pitch $strap_top_pitch \
-    -offset $strap_top_offset -spacing [expr {$strap_top_pitch / 2 - $strap_top_width}]
+    -offset $strap_top_offset -spacing [expr {$strap_top_step - $strap_top_width}]
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 

@@ -41,3 +41,9 @@ puts $channel [format "register_clock_arrival_ns %.3f" $registers]
 puts $channel [format "bank_clock_arrival_ns %.3f" $banks]
 puts $channel [format "bank_clock_offset_ns %.3f" [expr {$registers - $banks}]]
 close $channel
+
+# The view's insertion delays run from the banks' early clock to the latest register,
+# so the registers' mean latency goes with it for the level above to balance against.
+set channel [open $handoff_dir/${design}_$suffix.clock w]
+puts $channel [format "register_clock_arrival_ns %.3f" $registers]
+close $channel

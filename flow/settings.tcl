@@ -28,18 +28,23 @@ set layout_dont_use {
 
 # floorplan
 set target_utilization 0.53
-set cell_growth 1.20
+# Cells grew from 727,440 um2 after synthesis (flops at the scan flop's size) to
+# 834,192 um2 routed in the first full pass, by 1.147.
+set cell_growth 1.147
 set core_aspect 0.75
 set core_margin 10.0
 # Each channel carries the 282 signals of its two banks out on Metal3 and Metal5. At
 # 80 um the global route overflowed at the channels' mouths.
-set bank_channel 96.0
+set bank_channel 110.0
 set field_channel 40.0
 set macro_gap 11.34
 set macro_halo 10.0
+set lane_width 60.0
+set lane_reach 40.0
 set field_orientation MX
 set bank_orientations {R0 MX R0 MX}
 set read_datapath_cells {u_store.* g_stream* u_frame_window.* u_luma.* luma_* u_schedule.*}
+set read_datapath_utilization 0.62
 set pin_layer Metal4
 set pin_spacing 2.0
 
@@ -57,7 +62,6 @@ set strap5_pitch 30.24
 set strap5_offset 1.89
 set strap_top_width 2.2
 set strap_top_pitch 75.6
-set strap_top_offset 13.6
 
 # placement
 set place_density 0.60
@@ -89,8 +93,10 @@ set bank_clock_channel_buffer sg13g2_buf_4
 set bank_clock_delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
 
 # repair after the tree
-# Hold into the SRAMs needs the margin, and it is kept everywhere for simplicity.
-set hold_margin 0.1
+# The registers keep 0.03 ns of hold in hand. The macros keep 0.1 ns, which the layout
+# SDC adds as hold uncertainty at their clock pins; kept everywhere, that margin cost
+# 939 hold buffers (6,800 um2, a quarter of a point of utilization).
+set hold_margin 0.03
 # Repair keeps every slew under this. Weak cells on long nets that met the Liberty
 # limits came out up to 0.5 ns slower at sign-off than here.
 set repair_max_slew 0.8
@@ -100,10 +106,9 @@ set repair_max_slew 0.8
 # and the bank signals leave the channels on Metal3 and Metal5 alone. Metal2 to Metal4
 # keep more of their capacity than the kit's usual reserve for that.
 set layer_adjustments {Metal2 0.3 Metal3 0.15 Metal4 0.15 Metal5 0.15}
-# Detailed routing starts only from a global route within these, the floor being 1% of
-# the period. The overflow left is single tracks at gcells that the column's corners
-# cut, which the detailed router takes up.
-set route_overflow_limit 100
+# Detailed routing starts only from a global route with no overflow and within 1% of
+# the period.
+set route_overflow_limit 0
 set route_setup_floor -0.085
 
 # detailed routing and fill

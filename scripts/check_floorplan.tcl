@@ -97,7 +97,10 @@ foreach {upper lower} $column {
 if {[llength $fields] == 1 && [llength $banks] > 0} {
     set field [[lindex $fields 0] getBBox]
     set top_bank [lindex $column 0 1]
-    verdict [expr {[$field xMin] == [$core xMin] && [$field yMin] > [[$top_bank getBBox] yMax]}] \
+    # The column starts within one gcell (15 Metal2 tracks) of the core's west edge.
+    set gcell [expr {round(15 * $flow::track_pitch_x * $unit)}]
+    verdict [expr {[$field xMin] - [$core xMin] < $gcell && [$field xMin] == [[$top_bank getBBox] xMin]
+        && [$field yMin] > [[$top_bank getBBox] yMax]}] \
         "the field is at the north-west of the column"
 }
 
