@@ -25,7 +25,8 @@ port                dir   width  clock       meaning
 ``s_bvec_tdata``    in    32     clk         dx 7:0, dy 15:8 (signed), block mean 23:16, 31:24
                                              unused
 ``s_bvec_tvalid``   in    1      clk
-``s_bvec_tready``   out   1      clk         registered AND of the four stripes' ready
+``s_bvec_tready``   out   1      clk         registered from the four stripes' ready, see
+                                             Block-vector ready
 ``s_bvec_tuser``    in    1      clk         first block of a vector frame
 ``s_bvec_tlast``    in    1      clk         last block of a block row (column 239)
 ``m_vout_tdata``    out   64     clk         stripe k's vector in 16k+15:16k (dx 7:0, dy 15:8
@@ -77,6 +78,71 @@ output ports 3.4 ns (inputs and ``tready`` alike), ring ports 20 ns on
 ``ring_clk``. The reset inputs are asynchronous. Every port is driven by a
 ``sg13g2_buf_4`` and loaded with 20 fF.
 
+Block-vector ready
+------------------
+
+Here cycle c+1 is the cycle after cycle c, and a beat transfers in the cycle
+in which ``tvalid`` and ``tready`` are both high. ``s_bvec_tready`` is a
+register and is high in cycle c+1 in either of two cases:
+
+* every stripe's ``bvec_ready`` is high in cycle c;
+* no vector frame is being accepted in cycle c, and no ``tuser`` beat
+  transfers in cycle c. A vector frame is being accepted in cycle c when the
+  latest ``tuser`` beat that transferred before cycle c started a frame that
+  was accepted.
+
+So a discarded vector frame drains at full rate, and the first beat of a
+vector frame can transfer while a stripe's ready is low. The source's
+``tvalid`` has no other effect on ``tready``.
+
+A stripe keeps the beats of an accepted vector frame whose block row is below
+R / 8 and whose block column lies in 60k-13 to 60k+71 (within 0 to 239). Its
+``bvec_ready`` is low during a core reset and in the first cycle after it.
+From then on it is high in a cycle exactly when the stripe's vector queue
+holds fewer than ten entries in that cycle. A kept beat that transferred at
+the top in cycle c is counted in the queue from cycle c+4. An entry leaves the
+queue at the end of a cycle in which the queue is not empty and the stripe
+does not read its field, unless it is the first entry of a block row and that
+row's field slot is still held. It is no longer counted from the next cycle.
+
+It follows that a kept beat that transfers in cycle c and brings a queue to
+ten entries makes ``s_bvec_tready`` low from cycle c+5, so at most four more
+beats transfer behind it. An entry that leaves at the end of cycle d and
+brings the last full queue to nine entries makes ``s_bvec_tready`` high in
+cycle d+2.
+
+The field reads and slot releases follow the output rows. Let S be the cycle
+that lies 9,571 cycles after the transfer of the first luma beat of line
+period y. Output row y then starts in cycle S, and its first beat transfers in
+cycle S+29 when ``m_vout_tready`` is high. All four stripes act in the same
+cycles:
+
+==================================== ==========================================
+event                                cycles
+==================================== ==========================================
+field reads for output row y         S to S+3, S+8, S+9, and S+29+16i and
+                                     S+30+16i for i = 0 to 58 (124 in all)
+block row b takes slot b mod 3       when its first entry leaves the queue
+slot of block row b released         S of output row 8b+12, if 8b+12 < R
+slots of older vector frames         S of output row 0 of a frame, for every
+released                             slot held by another vector frame than
+                                     that frame's own
+slots of the frame released          S+960 of output row R-1
+==================================== ==========================================
+
+A slot released in cycle d is free from cycle d+1.
+
+For example, take a 1,080-row frame after a core reset whose vector frame
+starts in the cycle after the luma ``tuser`` and whose source always has the
+next beat. Block rows 0 to 2 take stripe 0's three slots, so the first block
+of row 3 (beat 720) waits in that stripe's queue. Beat 729 brings the queue to
+ten entries, so ``s_bvec_tready`` is low from 735 cycles after the luma
+``tuser`` and beat 733 is the last to transfer. Output row 12 starts (S)
+21,091 cycles after the luma ``tuser`` and releases slot 0. The queue loses
+an entry at the end of S+4 to S+7 and S+10, has nine entries in S+11, and
+``s_bvec_tready`` is high again in S+12, 21,103 cycles after the luma
+``tuser``.
+
 Register ring
 -------------
 
@@ -115,9 +181,10 @@ address     name             access reset    meaning
 0x10        ``FRAME_ROWS``   RW     1080     10:3 rows per frame, a multiple of 8
                                              (16 to 1080); 2:0 read 0
 0x11        ``CONTROL``      RW     0        write: 0 ``COMMIT`` (1 requests a commit),
-                                             1 ``CLEAR_FLAGS`` (with ``COMMIT``: the commit
-                                             also clears the sticky flags); read: 0 commit
-                                             pending, 1 clear requested
+                                             1 ``CLEAR_FLAGS`` (counts only with ``COMMIT``,
+                                             and the commit then also clears the sticky
+                                             flags); read: 0 commit pending, 1 clear
+                                             requested
 0x12        ``STATUS``       RO              0 commit pending, 1 ``SNAP_VALID``,
                                              2 ``NEED_COMMIT``
 0x13        ``TOP_FLAGS``    RO     0        sticky: 0 output FIFO overflow, 1 histogram
@@ -132,11 +199,32 @@ address     name             access reset    meaning
 Bins i = 0 to 3 count winning candidate indices 0 to 3, and bins i = 4 to 19
 count cost bins 0 to 15.
 
-Configuration writes (0x00 to 0x11) are refused while a commit is pending.
-Values written to ``PENALTY`` and ``FRAME_ROWS`` take effect in the core only
-through a commit. Flags, status and snapshot are synchronized to
-``ring_clk``, so a flag set in the core reads as set two to three ring cycles
-later.
+Firmware writes ``PENALTY`` and ``FRAME_ROWS`` into working registers, and
+reads of them return the working values. A write to ``CONTROL`` with
+``COMMIT`` set copies all seventeen working registers, and its own
+``CLEAR_FLAGS`` bit, into the committed set and raises a commit toward the
+core. The core only ever takes the committed set, so a value written to the
+working registers takes effect only with firmware's next ``COMMIT``. A commit
+that raises ``FRAME_ROWS`` while frames run is applied at line period 4 of the
+next frame, so that frame's vector frame must not start before its line period
+4 (see Where requests meet). An automatic commit (after either reset, see
+Resets) sends the committed set as it stands. That is the set of firmware's
+last accepted ``COMMIT``, or the reset values after a ring reset. The clear
+bit of the committed set is cleared when the core acknowledges the commit that
+carried it, so an automatic commit never clears the flags. Reading ``CONTROL``
+bit 1 returns that clear bit.
+
+Writes are refused (status 1) by these rules. A configuration write (to
+``PENALTY`` or ``FRAME_ROWS``) is refused from an accepted ``COMMIT`` until
+commit pending (``STATUS`` bit 0) falls, but is accepted while only an
+automatic commit is pending. A write to ``CONTROL`` is refused while any
+commit is pending, whatever its value, and is otherwise accepted. Without
+``COMMIT`` it changes nothing. Commit pending is high from an accepted
+``COMMIT``, from the end of a ring reset, or from the start of an automatic
+commit, until the ring node has seen the core's acknowledge fall.
+
+Flags, status and snapshot are synchronized to ``ring_clk``, so a flag set in
+the core reads as set two to three ring cycles later.
 
 Stripe flags (``stat_flags``): 0 luma underrun (a read reached a word not yet
 written), 1 vector underrun (an output row started before its block rows were
@@ -152,9 +240,24 @@ a read and a write of one bank in a cycle             the read wins; the write w
 two lines of a window in one bank (clamped rows)      one read, copied to both lines
 a field read and a queue write in one cycle           the read wins; the queue writes in a free cycle
 field write to a slot still in use                    waits until the slot is released
-config write while a commit is pending                refused (status 1), the register keeps its value
-``COMMIT`` while a commit is pending                  refused (status 1)
+config write while firmware's commit is pending       refused (status 1), the register keeps its value
+config write during an automatic commit               accepted (status 0) into the working register; the
+                                                      automatic commit still sends the committed set, and
+                                                      the value waits for firmware's own ``COMMIT``
+``CONTROL`` write while any commit is pending         refused (status 1), nothing is committed
+``COMMIT`` as ``NEED_COMMIT`` is first seen           accepted if no commit is pending; one request then
+                                                      carries the newly committed set and also answers
+                                                      ``NEED_COMMIT``
+core reset with a set written but not committed       the stripes keep the last committed set: the
+                                                      automatic commit after the reset sends the
+                                                      committed set, never the working registers, and
+                                                      the written values wait for firmware's ``COMMIT``
 commit confirmed during a frame                       applied at line period 4 of the next frame
+commit raising ``FRAME_ROWS``, vector frame early     the stripes judge vector beats by the old R until
+                                                      the set is applied at line period 4, so block rows
+                                                      at or above the old R / 8 that arrive earlier are
+                                                      dropped, and the output rows that need them set
+                                                      ``stat_flags[1]`` and read stale field words
 ring reset during a commit's copy                     the core drops the copy and keeps the old set
                                                       until the ring's automatic commit of its reset
                                                       values
@@ -165,6 +268,11 @@ ring reset while the core writes the stripes          the writes finish and the 
 core reset during a commit                            the core copies the still-raised request again
                                                       after its reset and applies it, which also
                                                       clears ``NEED_COMMIT``
+core reset after a commit's acknowledge               the automatic commit sends the same committed set
+                                                      again, without a flag clear
+ring reset with a set written but not committed       working registers and committed set return to
+                                                      their reset values, and the automatic commit
+                                                      applies them
 snapshot read while a frame ends                      the snapshot is not overwritten while
                                                       ``SNAP_VALID`` is set; that frame's counts are
                                                       dropped with ``TOP_FLAGS[1]``
@@ -185,12 +293,15 @@ write queues, FIFO, histograms, snapshot flag, stripe configuration and all
 sticky core flags are cleared, and ``NEED_COMMIT`` rises. While it lasts,
 ``s_luma_tready``, ``s_bvec_tready`` and ``m_vout_tvalid`` are low. After the
 release, luma beats are dropped up to the next ``tuser``, a vector frame is
-accepted only after a luma ``tuser``, and the ring node commits its set. The
-ring node keeps running through a core reset, and reads of status and flags
-show the reset values once they have crossed.
+accepted only after a luma ``tuser``, and the ring node makes an automatic
+commit of its committed set, so the stripes return to the last set that
+firmware committed. Values written since that ``COMMIT`` stay in the working
+registers. The ring node keeps running through a core reset, and reads of
+status and flags show the reset values once they have crossed.
 
-A ring reset (``ring_rst_n``) returns the ring node's registers to their reset
-values and drops a pending commit. While it lasts, flits are neither accepted
+A ring reset (``ring_rst_n``) returns the ring node's registers, the working
+registers and the committed set alike, to their reset values and drops a
+pending commit. While it lasts, flits are neither accepted
 nor forwarded and ``ring_out_valid`` is low. The release passes the node's
 two-stage reset synchronizer, so the reset ends for the node at the second
 rising ``ring_clk`` edge after ``ring_rst_n`` rises. A flit sampled at that
@@ -201,6 +312,42 @@ core keeps running through a ring reset.
 Likewise the core's reset ends at the second rising ``clk`` edge after
 ``rst_n`` rises. ``s_luma_tready`` and ``s_bvec_tready`` rise in the first
 cycle after that, so no beat transfers while the core is in reset.
+
+Test inputs
+-----------
+
+``scan_en`` and ``test_mode`` are 0 in operation. Raised alone,
+``test_mode`` bypasses both reset synchronizers and changes nothing else.
+Each domain then leaves its reset at the rising edge of its reset input. The
+ring node handles a flit sampled at the first rising ``ring_clk`` edge after
+``ring_rst_n`` rises, and ``s_luma_tready`` and ``s_bvec_tready`` are high
+from the first rising ``clk`` edge after ``rst_n`` rises, so a beat can
+transfer at the second.
+
+While ``scan_en`` is high, every clock gate passes the clock and every bank
+and field enable is held low, in either state of ``test_mode``. No macro is
+read or written, so the words stored in the banks and fields are kept. The
+registers are not kept. In the netlist every flop shifts its chain, and in
+RTL simulation every gated register (the queues, the FIFO, the staging copy
+and the row state) loads on every edge while the control logic runs on
+without its memory accesses. What is specified while ``scan_en`` is high is
+this:
+
+============================= ==============================================
+condition                     ports
+============================= ==============================================
+``rst_n`` low                 ``s_luma_tready``, ``s_bvec_tready``,
+                              ``m_vout_tvalid``, ``m_vout_tuser`` and
+                              ``m_vout_tlast`` low, ``m_vout_tdata`` 0
+``ring_rst_n`` low            ``ring_out_valid`` low, ``ring_out_data`` 0
+a reset input high            that domain's outputs are not specified
+============================= ==============================================
+
+After ``scan_en`` has been high, the block is used again only after both
+resets, with ``scan_en`` low before either reset input rises. Each domain then
+starts exactly as after power-up: the ring node holds its reset values and
+commits them, and the core drops luma beats up to the next ``tuser``. The
+words kept in the banks and fields are then unused, as after any core reset.
 
 Partition ports
 ---------------

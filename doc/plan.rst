@@ -286,25 +286,32 @@ Configuration
 -------------
 
 The penalty table (16 entries of 14 bits) and ``FRAME_ROWS`` are written over
-the register ring into the ring node, which lives on ``ring_clk``. Writing
-``CONTROL.COMMIT`` raises a request level toward the core. The core
-synchronizes it, copies the whole set into a staging copy in one cycle, and
-keeps the copy only if the synchronized request is still high four cycles
-later. It then applies the set at the next frame boundary (the start of
-line period 4 of the next luma frame, which lies between the previous frame's
-last output row and the next frame's first), or at once when no luma frame
-has started since the core's reset. Applying means writing every stripe's
-table and rows over ``cfg_wr``, ``cfg_addr`` and ``cfg_data``, clearing the
-sticky flags if ``CONTROL.CLEAR_FLAGS`` was set with the commit, and raising
-the acknowledge. The ring node drops the request when it sees the
+the register ring into working registers of the ring node, which lives on
+``ring_clk``. Writing ``CONTROL.COMMIT`` copies them into the node's committed
+set, which is all the core ever sees, and raises a request level toward the
+core. The core synchronizes it, copies the whole set into a staging copy in
+one cycle, and keeps the copy only if the synchronized request is still high
+four cycles later. It then applies the set at the next frame boundary (the
+start of line period 4 of the next luma frame, which lies between the previous
+frame's last output row and the next frame's first), or at once when no luma
+frame has started since the core's reset. Applying means writing every
+stripe's table and rows over ``cfg_wr``, ``cfg_addr`` and ``cfg_data``,
+clearing the sticky flags if ``CONTROL.CLEAR_FLAGS`` was set with the commit,
+and raising the acknowledge. The ring node drops the request when it sees the
 acknowledge, and the core drops the acknowledge when it sees the request low.
-The ring node refuses configuration writes while a commit is pending.
+The committed set changes only while no commit is pending, so it is stable
+whenever the request is high. The ring node refuses configuration writes while
+a commit that firmware requested is pending, and refuses ``COMMIT`` while any
+commit is pending.
 
-After the reset of either domain alone, a commit of the ring's set is made
-automatically, so the core never runs on values that the ring does not hold.
+After the reset of either domain alone, the committed set is sent again
+automatically, so the core always runs on the ring's committed set.
 After a core reset the core raises a level (``STATUS.NEED_COMMIT``) that makes
-the ring node commit. After a ring reset the ring's set returns to its reset
-values and the ring node commits them.
+the ring node commit. That commit sends the set that firmware last committed,
+never a set that firmware has only partly written, and it clears no flags.
+Configuration writes are accepted during it and wait for firmware's own
+``COMMIT``. After a ring reset the working registers and the committed set
+return to their reset values and the ring node commits them.
 
 Histograms
 ----------

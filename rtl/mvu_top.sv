@@ -307,6 +307,7 @@ module mvu_top (
     mvu_top_ring_node u_ring_node (
         .ring_clk         (ring_clk),
         .rst_n            (ring_node_rst_n),
+        .scan_en          (scan_en),
         .ring_in_data     (ring_in_data),
         .ring_in_valid    (ring_in_valid),
         .ring_out_data    (ring_out_data),

@@ -1,13 +1,15 @@
 // Register ring node on ring_clk, node address 0x01.
 // Every flit leaves one cycle after it arrived. A request to this node is
 // answered in place: its header goes out with the response bit set and its
-// data flit is replaced by the read data or the write status. The node holds
-// the configuration set and raises the commit request toward the core, and
-// reads the core's status, flags and snapshot through synchronized flags.
+// data flit is replaced by the read data or the write status. Firmware writes
+// working registers, and an accepted COMMIT copies them into the committed set,
+// which is the only set the core sees and the one every automatic commit sends.
+// Status, flags and the snapshot are read through synchronized flags.
 
 module mvu_top_ring_node (
     input  wire          ring_clk,
     input  wire          rst_n,
+    input  wire          scan_en,
 
     input  wire  [15:0]  ring_in_data,
     input  wire          ring_in_valid,
@@ -101,17 +103,22 @@ module mvu_top_ring_node (
     end
 
     // access decode
+    // Working registers stay writable during an automatic commit, since it sends
+    // the committed set. CONTROL is refused during any commit.
     logic       config_address;
+    logic       control_address;
     logic       writable;
     logic       commit_pending;
+    logic       firmware_commit;
     logic       refused;
     logic       write_enable;
     logic [1:0] write_status;
 
-    assign config_address = (address <= CONTROL);
-    assign writable       = config_address | (address == SNAP_ACK);
-    assign refused        = config_address & commit_pending;
-    assign write_enable   = access & write & writable & ~refused;
+    assign config_address  = (address <= FRAME_ROWS);
+    assign control_address = (address == CONTROL);
+    assign writable        = config_address | control_address | (address == SNAP_ACK);
+    assign refused         = commit_pending & (control_address | (config_address & firmware_commit));
+    assign write_enable    = access & write & writable & ~refused;
 
     always_comb begin
         if (!writable) begin
@@ -123,24 +130,64 @@ module mvu_top_ring_node (
         end
     end
 
-    // configuration registers
+    // working registers
+    logic [13:0] working_penalty [16];
+    logic [7:0]  working_blocks;
+    logic        working_write;
+    logic        working_clk;
+
+    assign working_write = write_enable & config_address;
+
+    mvu_clock_gate u_gate_working (
+        .clk     (ring_clk),
+        .enable  (working_write),
+        .scan_en (scan_en),
+        .gclk    (working_clk)
+    );
+
+    always_ff @(posedge working_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int i = 0; i < 16; i++) begin
+                working_penalty[i] <= 14'(4 * i);
+            end
+            working_blocks <= 8'd135;
+        end else if (working_write) begin
+            if (address[7:4] == 4'h0) begin
+                working_penalty[address[3:0]] <= ring_in_data[13:0];
+            end
+            if (address == FRAME_ROWS) begin
+                working_blocks <= ring_in_data[10:3];
+            end
+        end
+    end
+
+    // committed set
+    // It loads only while no commit is pending, so it holds still for as long as
+    // the core can see the request raised.
     logic [13:0] penalty [16];
     logic [7:0]  frame_blocks;
     logic        clear_request;
+    logic        manual_commit;
+    logic        committed_clk;
 
-    always_ff @(posedge ring_clk or negedge rst_n) begin
+    mvu_clock_gate u_gate_committed (
+        .clk     (ring_clk),
+        .enable  (manual_commit),
+        .scan_en (scan_en),
+        .gclk    (committed_clk)
+    );
+
+    always_ff @(posedge committed_clk or negedge rst_n) begin
         if (!rst_n) begin
             for (int i = 0; i < 16; i++) begin
                 penalty[i] <= 14'(4 * i);
             end
             frame_blocks <= 8'd135;
-        end else if (write_enable) begin
-            if (address[7:4] == 4'h0) begin
-                penalty[address[3:0]] <= ring_in_data[13:0];
+        end else if (manual_commit) begin
+            for (int i = 0; i < 16; i++) begin
+                penalty[i] <= working_penalty[i];
             end
-            if (address == FRAME_ROWS) begin
-                frame_blocks <= ring_in_data[10:3];
-            end
+            frame_blocks <= working_blocks;
         end
     end
 
@@ -157,20 +204,20 @@ module mvu_top_ring_node (
     // the automatic commit waits for it to settle.
     logic       restart_commit;
     logic [1:0] settle;
-    logic       manual_commit;
     logic       automatic_commit;
 
     assign commit_pending   = commit_request | commit_ack_sync | restart_commit;
-    assign manual_commit    = write_enable & (address == CONTROL) & ring_in_data[0];
+    assign manual_commit    = write_enable & control_address & ring_in_data[0];
     assign automatic_commit = ~commit_request & ~commit_ack_sync & settle[1]
                             & (restart_commit | need_commit_sync);
 
     always_ff @(posedge ring_clk or negedge rst_n) begin
         if (!rst_n) begin
-            settle         <= '0;
-            restart_commit <= 1'b1;
-            commit_request <= 1'b0;
-            clear_request  <= 1'b0;
+            settle          <= '0;
+            restart_commit  <= 1'b1;
+            commit_request  <= 1'b0;
+            clear_request   <= 1'b0;
+            firmware_commit <= 1'b0;
         end else begin
             settle <= {settle[0], 1'b1};
             if (automatic_commit) begin
@@ -182,8 +229,11 @@ module mvu_top_ring_node (
             end else if (manual_commit || automatic_commit) begin
                 commit_request <= 1'b1;
             end
-            if (write_enable && address == CONTROL) begin
-                clear_request <= ring_in_data[1];
+            if (manual_commit) begin
+                clear_request   <= ring_in_data[1];
+                firmware_commit <= 1'b1;
+            end else if (!commit_pending) begin
+                firmware_commit <= 1'b0;
             end
         end
     end
@@ -221,12 +271,12 @@ module mvu_top_ring_node (
     always_comb begin
         read_data = 16'h0000;
         if (address[7:4] == 4'h0) begin
-            read_data = {2'b00, penalty[address[3:0]]};
+            read_data = {2'b00, working_penalty[address[3:0]]};
         end else if (address >= HIST_FIRST && address <= HIST_LAST) begin
             read_data = address[0] ? {10'h000, bin_count[21:16]} : bin_count[15:0];
         end else begin
             case (address)
-                FRAME_ROWS:   read_data = {5'b00000, frame_blocks, 3'b000};
+                FRAME_ROWS:   read_data = {5'b00000, working_blocks, 3'b000};
                 CONTROL:      read_data = {14'h0000, clear_request, commit_pending};
                 STATUS:       read_data = {13'h0000, need_commit_sync, snap_valid_sync, commit_pending};
                 TOP_FLAGS:    read_data = {13'h0000, top_flags_sync};
