@@ -24,8 +24,9 @@ endef
 # partition views
 # The routed partition's hand-off gives the abstract and a timing view a corner.
 PARTITION_VIEWS := $(STRIPE)/handoff/mvu_stripe.lef \
-	$(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,$(STRIPE)/handoff/mvu_stripe_$(corner).lib)
-$(filter %.lib,$(PARTITION_VIEWS)): $(STRIPE)/handoff/mvu_stripe.lef handoff-stripe
+	$(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,$(STRIPE)/handoff/mvu_stripe_$(corner).lib \
+	$(STRIPE)/handoff/mvu_stripe_$(corner).clock)
+$(filter %.lib %.clock,$(PARTITION_VIEWS)): $(STRIPE)/handoff/mvu_stripe.lef handoff-stripe
 $(eval $(call top_stage,1_views,flow/mvu_top/views.tcl,$(PARTITION_VIEWS),$(TOP_VIEW_LEF)))
 $(TOP_VIEW_LIB) $(TOP_VIEW_TYP_LIB) $(TOP_VIEW_FAST_LIB): $(TOP_VIEW_LEF)
 	@test -f $@

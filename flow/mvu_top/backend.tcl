@@ -105,15 +105,24 @@ proc top_latency {corner {pins {}}} {
 }
 
 # arrival at a partition's clock pin, and at its registers as the pin's arrival plus the
-# view's shortest and longest insertion delay, in one corner
+# view's shortest and longest insertion delay and the registers' mean latency, in one corner
+# The shortest insertion delay is the banks' early clock, so the registers' mean lies well
+# above the middle of the two, and comes from the partition's own figures.
 proc partition_latency {name corner} {
-    global partition_lib partition_fast_lib
+    global partition_lib partition_fast_lib views_dir partition_master corner_slow corner_fast
     set liberty [dict get [list slow $partition_lib fast $partition_fast_lib] $corner]
+    set figures $views_dir/${partition_master}_[dict get [list slow $corner_slow fast $corner_fast] $corner].clock
+    set channel [open $figures]
+    set text [read $channel]
+    close $channel
+    if {![regexp {register_clock_arrival_ns ([-0-9.]+)} $text -> registers]} {
+        error "no register latency in $figures"
+    }
     set pin [get_pins $name/clk]
     set arrival [clock_arrival $pin clk $corner]
     set slew [pin_slew $pin $corner]
     list $arrival [expr {$arrival + [insertion_delay $liberty min $slew]}] \
-        [expr {$arrival + [insertion_delay $liberty max $slew]}]
+        [expr {$arrival + [insertion_delay $liberty max $slew]}] [expr {$arrival + $registers}]
 }
 
 # latency of the core clock at the top's registers and at the partitions' registers
@@ -128,9 +137,9 @@ proc clock_balance {} {
         set all_high $top_high
         foreach inst [partition_instances] {
             set name [$inst getName]
-            lassign [partition_latency $name $corner] arrival low high
+            lassign [partition_latency $name $corner] arrival low high mean
             lappend lines [format "clock_partition_%s_%s_ns %.3f pin, %.3f to %.3f registers (mean %+.3f from the top's)" \
-                $corner $name $arrival $low $high [expr {($low + $high) / 2.0 - $top_mean}]]
+                $corner $name $arrival $low $high [expr {$mean - $top_mean}]]
             set all_low [expr {min($all_low, $low)}]
             set all_high [expr {max($all_high, $high)}]
         }

@@ -35,11 +35,15 @@ set_propagated_clock [all_clocks]
 # The builder balances each partition pin against the longest insertion delay of its view,
 # so on average the partition's registers are clocked earlier than the top's. We make up
 # the difference by hand at the slow corner: a strong buffer drives each pin, and small ones
-# ahead of it add delay until the partition's mean latency meets the top's.
+# ahead of it add delay until the partition registers' mean latency meets the top's.
+# Port budgets count from the mean of every register, which flat timing takes over the
+# partitions' registers too. Balanced to the middle of the view's insertion delays, whose
+# shortest is the banks' early clock, the partitions' registers ran 0.2 ns behind the top's,
+# and flat hold at the output ports came out 64 ps below the top's own.
 proc partition_lag {name} {
     lassign [top_latency slow] top_low top_mean top_high
-    lassign [partition_latency $name slow] arrival low high
-    expr {$top_mean - ($low + $high) / 2.0}
+    lassign [partition_latency $name slow] arrival low high mean
+    expr {$top_mean - $mean}
 }
 
 foreach inst [partition_instances] {

@@ -8,6 +8,7 @@ file mkdir $views_dir
 # view has its own clock-to-output and insertion delay.
 foreach corner [list $corner_slow $corner_typical $corner_fast] {
     file copy -force $handoff_dir/${partition_master}_$corner.lib $views_dir/${partition_master}_$corner.lib
+    file copy -force $handoff_dir/${partition_master}_$corner.clock $views_dir/${partition_master}_$corner.clock
 }
 file copy -force $handoff_dir/$partition_master.lef $partition_lef
 
