@@ -34,7 +34,8 @@ set cell_growth 1.147
 set core_aspect 0.75
 set core_margin 10.0
 # Each channel carries the 282 signals of its two banks out on Metal3 and Metal5. At
-# 80 um the global route overflowed at the channels' mouths.
+# 80 um the global route overflowed at the channels' mouths, and 110 um left the
+# fewest tracks over at the column's corners.
 set bank_channel 110.0
 set field_channel 40.0
 set macro_gap 11.34
