@@ -100,6 +100,66 @@ Area is the core area; utilization counts cells and macros over the core.
      - 0
      - die 13,245,106
      - 48933f7
+   * - `P5a <p5_stripe_outline.rst>`_
+     - partition
+     - placement, repair
+     - +0.028
+     - 0
+     - not run
+     - not run
+     - not run
+     - 2,800,018, 51%
+     - working tree after 2dc869a
+   * - `P5b <p5_stripe_outline.rst>`_
+     - partition
+     - global route (stopped by the overflow gate)
+     - +0.375
+     - 0
+     - +0.100
+     - 10
+     - not run
+     - 2,800,018, 52.8%
+     - working tree after 2dc869a
+   * - `P5c <p5_stripe_outline.rst>`_
+     - partition
+     - routed, GDS, views
+     - +0.498
+     - 0
+     - +0.120
+     - 0
+     - 0
+     - 2,800,018, 53.1%
+     - working tree after 2dc869a
+   * - `P5d <p5_stripe_outline.rst>`_
+     - partition
+     - global route (stopped by the overflow gate)
+     - +0.311
+     - 0
+     - +0.067
+     - 2
+     - not run
+     - 2,800,018, 52.6%
+     - working tree after 2dc869a
+   * - `P5e <p5_stripe_outline.rst>`_
+     - partition
+     - routed, GDS, views
+     - +0.491 (sign-off +0.430)
+     - 0
+     - +0.074 (sign-off +0.077)
+     - 0
+     - 0
+     - 2,800,018, 52.8%
+     - dc96678
+   * - `T3 <t3_top_rebuild.rst>`_
+     - top
+     - routed, GDS, views, flat timing
+     - +1.545 (sign-off +1.318, flat +0.491)
+     - 0
+     - +0.064 (sign-off +0.052, flat +0.047)
+     - 0
+     - 0
+     - die 12,923,144
+     - 9064326
 
 Verification runs: `M1 <m1_mutants.rst>`_ (mutants and coverage at both
 levels).
