@@ -1,7 +1,7 @@
 # Whole sign-off of both levels and the project's own checks
 # Included at the end of the Makefile, which sets STRIPE, TOP, PYTHON and THREADS.
 
-.PHONY: signoff signoff-stripe signoff-top check-withdrawn test-withdrawn
+.PHONY: signoff signoff-stripe signoff-top check-withdrawn test-withdrawn pictures
 
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 12
@@ -45,3 +45,10 @@ signoff: signoff-top flat-timing check-withdrawn
 	$(MAKE) scan-shift reset-x SCAN_STAGE=final
 	$(MAKE) stages-stripe clock-stripe
 	@cat $(TOP)/reports/6_1_final_summary.rpt
+
+# pictures of the routed levels for runs/
+PICTURE_LEFS := $(KIT)/lef/sg13g2_stdcell.lef $(KIT)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
+	$(KIT)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
+pictures: $(STRIPE)/final.def $(TOP)/final.def
+	$(PYTHON) scripts/picture.py $(STRIPE)/final.def runs/mvu_stripe_routed.png 360 $(PICTURE_LEFS)
+	$(PYTHON) scripts/picture.py $(TOP)/final.def runs/mvu_top_routed.png 800 $(PICTURE_LEFS) $(TOP_VIEW_LEF)

@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """Picture of a placed or routed layout (PNG), from its DEF and the LEF sizes of its cells.
 
-Macros and partitions are drawn dark, standard cells as a shade of their density.
+Macros and partitions are drawn dark, standard cells as a shade of their density, and
+fill cells not at all.
 usage: picture.py DEF PNG WIDTH LEF...
 """
 import re
@@ -68,6 +69,9 @@ def main():
     dark = [False] * (columns * rows)
     missing = set()
     for master, x, y, orient in cells:
+        # Fill cells would shade every free site, so only placed logic is drawn.
+        if "_fill_" in master:
+            continue
         if master not in sizes:
             missing.add(master)
             continue
