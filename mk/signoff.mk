@@ -5,6 +5,8 @@
 
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 12
+# --record writes the run's figures to runs/signoff.csv, for a run that is to be kept.
+SIGNOFF_FLAGS ?=
 
 # hand-off views and final layouts of both levels, with the withdrawn SRAM nowhere in them
 # Each view is also named alone, so that a missing one fails the scan.
@@ -36,10 +38,10 @@ test-checks: test-withdrawn
 
 # The partition is judged first, since the top's level check reads its report.
 signoff-stripe: handoff-stripe gds-stripe clock-stripe
-	$(SIGNOFF) run signoff/mvu_stripe.toml -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/mvu_stripe.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 signoff-top: signoff-stripe handoff-top final-top
-	$(SIGNOFF) run signoff/mvu_top.toml -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/mvu_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 signoff: signoff-top flat-timing check-withdrawn
 	$(MAKE) scan-shift reset-x SCAN_STAGE=final
