@@ -66,7 +66,11 @@
       "+test=dr3_resets",
       "+test=dr4_gap",
       "+test=edges",
-      "+test=ring"
+      "+test=ring",
+      "+test=dr13_commit_states",
+      "+test=dr14_half_set",
+      "+test=frame_rows",
+      "+test=scan_pause"
     ]
   },
   "spec": "doc/plan.rst",

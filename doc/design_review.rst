@@ -5,7 +5,8 @@ The plan was reviewed by readers who had only the requirements and the plan,
 and who worked concrete cases through it. Each finding below has a failing
 case, a fix in the plan and a test or run that covers it. Findings DR-1 to
 DR-10 come from the review of the first architecture, DR-11 and DR-12 from a
-second review of the plan. Bench runs are named by their plusargs (the bench
+second review of the plan, and DR-13 and DR-14 from a review of the
+configuration path. Bench runs are named by their plusargs (the bench
 is tb/mvu_tb.sv).
 
 .. list-table::
@@ -131,3 +132,28 @@ is tb/mvu_tb.sv).
      - ``+test=dr3_resets`` (an unpaired vector frame offered in the first
        cycle after a core reset) and ``+test=ring`` (a vector frame ahead of
        its luma frame)
+   * - DR-13
+     - A ring reset can meet the core's commit unit in three states: confirming
+       its copy, waiting for line period 4 of the next frame, and writing the
+       stripes. Only the first and last had an outcome, none was tested in
+       traffic, and nothing showed that the acknowledge firmware sees after
+       the ring's automatic commit belongs to its own next commit.
+     - minor
+     - A copy that is confirming or waiting is dropped and the old set runs
+       on. Writes that have begun finish and that set stays. The reset values
+       follow at line period 4 of the next frame, commit pending stays set
+       until their acknowledge, and configuration writes are accepted
+       meanwhile.
+     - ``+test=dr13_commit_states`` (one ring reset in each state in
+       mid-traffic, then a new set whose frame and acknowledge are checked)
+   * - DR-14
+     - Firmware writes half of a new table and the core alone is reset. The
+       automatic commit sent the ring's registers as they stood, so the
+       stripes ran the half-written table.
+     - serious
+     - Firmware writes working registers, and only ``COMMIT`` copies them
+       into the committed set, which is all the core takes. Configuration
+       writes are accepted during an automatic commit and wait for
+       firmware's own ``COMMIT``.
+     - ``+test=dr14_half_set`` (half a table before the core reset, the rest
+       during its automatic commit, the old table until firmware commits)

@@ -269,6 +269,7 @@ module mvu_tb;
         int gap_percent;
         int hold_beat = -1;
         int hold_rows;
+        int start_beats;
         bit continues;
         bit started;
         bit done;
@@ -436,12 +437,14 @@ module mvu_tb;
             luma_synced = 1'b1;
             frame.luma_started = 1'b1;
             frame.tuser_cycle = when;
+            luma_starts.push_back('{when, frame.id, 0, frame.rows});
         end
         if (!luma_synced || frame.aborted) return;
         if (beat % LINE_BEATS == 0 && period < frame.rows) begin
             row_job row = new(frame, period, when);
             frame.rows_started++;
             expected_rows.push_back(row);
+            row_starts.push_back('{when + ROW_START_DELAY, frame.id, period, frame.rows});
         end
     endfunction
 
@@ -455,7 +458,8 @@ module mvu_tb;
     always @(negedge clk) drive_vectors();
 
     function automatic bit vector_may_start(vector_job job);
-        return job.after == null || (job.after.luma_started && job.after.tuser_cycle <= cycle);
+        return job.after == null || (job.after.luma_started && job.after.tuser_cycle <= cycle
+                                     && job.after.luma_beats_done >= longint'(job.start_beats));
     endfunction
 
     function automatic void drive_vectors();
@@ -523,6 +527,176 @@ module mvu_tb;
         return job;
     endfunction
 
+    // block-vector ready
+    // Each stripe's vector queue and field slots follow the interface description cycle
+    // by cycle, from the transfers at the ports and the output rows' start times, and
+    // s_bvec_tready must match the model in every cycle. The model takes FRAME_ROWS as
+    // brought up, so it runs only where no commit changes it while frames run.
+    localparam longint ROW_START_DELAY = 9571;
+    localparam int QUEUE_READY_LIMIT = 10;
+
+    typedef struct {
+        longint counted_from;
+        int     frame;
+        int     block_row;
+        bit     row_first;
+    } queued_block_t;
+
+    typedef struct {
+        longint at;
+        int     frame;
+        int     row;
+        int     rows;
+    } frame_event_t;
+
+    class stripe_queue;
+        queued_block_t entries[$];
+        int slot_frame[3];
+        int slot_row[3];
+
+        function new();
+            foreach (slot_frame[i]) slot_frame[i] = -1;
+        endfunction
+
+        function int counted(longint now);
+            int count = 0;
+            foreach (entries[i]) if (entries[i].counted_from <= now) count++;
+            return count;
+        endfunction
+    endclass
+
+    bit ready_model_on = 1'b0;
+    int ready_model_rows;
+    stripe_queue stripe_queues[STRIPES];
+    frame_event_t luma_starts[$];
+    frame_event_t row_starts[$];
+    frame_event_t frame_ends[$];
+    longint latest_row_start;
+    int waiting_luma;
+    int accepted_frame;
+    bit vector_accepting;
+    int vector_position;
+    bit ready_predicted;
+    longint ready_checked_from;
+
+    function automatic void clear_ready_model(longint now);
+        foreach (stripe_queues[k]) stripe_queues[k] = new;
+        luma_starts.delete();
+        row_starts.delete();
+        frame_ends.delete();
+        latest_row_start = -100000;
+        waiting_luma = -1;
+        accepted_frame = -1;
+        vector_accepting = 1'b0;
+        vector_position = 0;
+        ready_checked_from = now + 6;
+    endfunction
+
+    function automatic bit field_read(longint now);
+        longint offset = now - latest_row_start;
+        if (offset < 0) return 1'b0;
+        if (offset <= 3 || offset == 8 || offset == 9) return 1'b1;
+        return offset >= 29 && offset <= 29 + 16 * 58 + 1 && (offset - 29) % 16 <= 1;
+    endfunction
+
+    function automatic void keep_block(longint now, int beat);
+        int block_row = beat / BLOCK_COLUMNS;
+        int column = beat % BLOCK_COLUMNS;
+        if (block_row >= ready_model_rows / BLOCK_SIZE) return;
+        for (int k = 0; k < STRIPES; k++) begin
+            int first = k == 0 ? 0 : 60 * k - 13;
+            int last = k == STRIPES - 1 ? BLOCK_COLUMNS - 1 : 60 * k + 71;
+            if (column >= first && column <= last) begin
+                queued_block_t entry;
+                entry.counted_from = now + 4;
+                entry.frame = accepted_frame;
+                entry.block_row = block_row;
+                entry.row_first = column == first;
+                stripe_queues[k].entries.push_back(entry);
+            end
+        end
+    endfunction
+
+    function automatic void release_slots(int frame, int block_row, bit others);
+        foreach (stripe_queues[k]) begin
+            for (int slot = 0; slot < 3; slot++) begin
+                int held = stripe_queues[k].slot_frame[slot];
+                if (held < 0) continue;
+                if (others ? held != frame : held == frame && (block_row < 0 || stripe_queues[k].slot_row[slot] == block_row)) begin
+                    stripe_queues[k].slot_frame[slot] = -1;
+                end
+            end
+        end
+    endfunction
+
+    always @(posedge clk) if (ready_model_on) step_ready_model(cycle + 1);
+
+    function automatic void step_ready_model(longint now);
+        bit stripes_ready = 1'b1;
+        bit transfer;
+        bit tuser_transfer;
+        bit reading;
+
+        if (!rst_n || scan_en) begin
+            clear_ready_model(now);
+            return;
+        end
+        if (now >= ready_checked_from && s_bvec_tready !== ready_predicted) begin
+            fail($sformatf("s_bvec_tready is %b, the model expects %b (queues %0d %0d %0d %0d)", s_bvec_tready, ready_predicted,
+                           stripe_queues[0].counted(now), stripe_queues[1].counted(now),
+                           stripe_queues[2].counted(now), stripe_queues[3].counted(now)));
+        end
+
+        // ready for the next cycle
+        foreach (stripe_queues[k]) if (stripe_queues[k].counted(now) >= QUEUE_READY_LIMIT) stripes_ready = 1'b0;
+        transfer = s_bvec_tvalid === 1'b1 && s_bvec_tready === 1'b1;
+        tuser_transfer = transfer && s_bvec_tuser === 1'b1;
+        ready_predicted = stripes_ready || (!vector_accepting && !tuser_transfer);
+
+        // transfers, a luma frame's tuser before a vector frame's
+        while (luma_starts.size() > 0 && luma_starts[0].at <= now) waiting_luma = luma_starts.pop_front().frame;
+        if (tuser_transfer) begin
+            accepted_frame = waiting_luma;
+            waiting_luma = -1;
+            vector_accepting = accepted_frame >= 0;
+            vector_position = 0;
+        end
+        if (transfer && vector_accepting) keep_block(now, vector_position);
+        if (transfer) vector_position++;
+
+        // queue heads leave in cycles without a field read
+        while (row_starts.size() > 0 && row_starts[0].at < now) void'(row_starts.pop_front());
+        if (row_starts.size() > 0 && row_starts[0].at == now) latest_row_start = now;
+        reading = field_read(now);
+        foreach (stripe_queues[k]) begin
+            stripe_queue queue = stripe_queues[k];
+            if (!reading && queue.entries.size() > 0 && queue.entries[0].counted_from <= now) begin
+                queued_block_t head = queue.entries[0];
+                int slot = head.block_row % 3;
+                if (!head.row_first) begin
+                    void'(queue.entries.pop_front());
+                end else if (queue.slot_frame[slot] < 0) begin
+                    queue.slot_frame[slot] = head.frame;
+                    queue.slot_row[slot] = head.block_row;
+                    void'(queue.entries.pop_front());
+                end
+            end
+        end
+
+        // slots released in this cycle are free from the next
+        if (row_starts.size() > 0 && row_starts[0].at == now) begin
+            frame_event_t start = row_starts.pop_front();
+            if (start.row == 0) release_slots(start.frame, -1, 1'b1);
+            if (start.row >= 12 && (start.row - 12) % BLOCK_SIZE == 0) release_slots(start.frame, (start.row - 12) / BLOCK_SIZE, 1'b0);
+            if (start.row == start.rows - 1) begin
+                frame_event_t last = start;
+                last.at = now + LINE_BEATS;
+                frame_ends.push_back(last);
+            end
+        end
+        while (frame_ends.size() > 0 && frame_ends[0].at == now) release_slots(frame_ends.pop_front().frame, -1, 1'b0);
+    endfunction
+
     // output check
     stall_window stalls[$];
     int lost_beats = 0;
@@ -552,6 +726,11 @@ module mvu_tb;
     always @(negedge clk) watch_output();
 
     function automatic void watch_output();
+        // With scan_en high the outputs of a domain out of reset are not specified.
+        if (scan_en && rst_n) begin
+            held_valid = 1'b0;
+            return;
+        end
         if (held_valid && rst_n && (m_vout_tvalid !== 1'b1 || {m_vout_tuser, m_vout_tlast, m_vout_tdata} !== held_beat)) begin
             fail("an output beat changed while m_vout_tready was low");
         end
@@ -769,6 +948,7 @@ module mvu_tb;
 
     function automatic void watch_ring();
         bit expect_valid;
+        if (scan_en && ring_rst_n) return;
         if (!ring_rst_n && ring_out_valid !== 1'b0) fail("ring_out_valid is not low during the ring reset");
         if (ring_last == null) begin
             if (ring_rst_n && ring_out_valid !== 1'b0) fail("ring_out_valid is high with no flit a cycle earlier");
@@ -964,10 +1144,7 @@ module mvu_tb;
     // resets
     // Resets are asserted just after a rising edge, away from the falling
     // edges on which the bench samples the ports.
-    task automatic core_reset(int hold_cycles);
-        @(posedge clk);
-        #1;
-        rst_n = 1'b0;
+    function automatic void abandon_traffic();
         foreach (expected_rows[i]) expected_rows[i].frame.aborted = 1'b1;
         expected_rows.delete();
         luma_synced = 1'b0;
@@ -975,6 +1152,13 @@ module mvu_tb;
         vector_current = null;
         vector_jobs.delete();
         vector_idle = 0;
+    endfunction
+
+    task automatic core_reset(int hold_cycles);
+        @(posedge clk);
+        #1;
+        rst_n = 1'b0;
+        abandon_traffic();
         repeat (hold_cycles) @(posedge clk);
         #1;
         rst_n = 1'b1;
@@ -1046,6 +1230,7 @@ module mvu_tb;
         write_set(rows, penalty);
         commit(1'b0, 1'b1);
         penalty_in_force = penalty;
+        ready_model_rows = rows;
     endtask
 
     // In test_mode both reset synchronizers are bypassed, so each domain leaves its reset
@@ -1554,16 +1739,371 @@ module mvu_tb;
         compare_histogram(counts, frame.histogram, $sformatf("snapshot of frame %0d", frame.id));
     endtask
 
+    // sets that must be told apart
+    // A case proves nothing if the two sets give the same vectors, so each frame is also
+    // evaluated under the set it must not run, and enough of its vectors must change.
+    function automatic int vectors_changed(frame_job frame, table_t other);
+        result_t results[];
+        logic [13:0] kept[PENALTY_ENTRIES];
+        int count = 0;
+        foreach (kept[i]) kept[i] = frame.model.penalty[i];
+        foreach (other[i]) frame.model.penalty[i] = other[i];
+        frame.model.evaluate(results, frame.checked_rows);
+        foreach (kept[i]) frame.model.penalty[i] = kept[i];
+        foreach (results[i]) begin
+            if (results[i].dx != frame.results[i].dx || results[i].dy != frame.results[i].dy) count++;
+        end
+        return count;
+    endfunction
+
+    function automatic void expect_distinct(frame_job frame, table_t other, string what);
+        int changed = vectors_changed(frame, other);
+        if (changed < 20 * frame.checked_rows) begin
+            fail($sformatf("frame %0d: only %0d vectors change under %s, too few to tell the sets apart", frame.id, changed, what));
+        end
+    endfunction
+
+    function automatic table_t reset_penalty();
+        table_t penalty;
+        foreach (penalty[i]) penalty[i] = 14'(4 * i);
+        return penalty;
+    endfunction
+
+    // A steep table favours the candidate whose mean is nearest, a falling one the
+    // farthest, so the two give many different vectors on the same frame.
+    function automatic table_t steep_penalty();
+        table_t penalty;
+        foreach (penalty[i]) penalty[i] = 14'(random_between(150, 250) * i);
+        return penalty;
+    endfunction
+
+    function automatic table_t falling_penalty();
+        table_t penalty;
+        foreach (penalty[i]) penalty[i] = 14'(random_between(150, 250) * (PENALTY_ENTRIES - 1 - i));
+        return penalty;
+    endfunction
+
+    function automatic frame_job frame_under(int rows, table_t penalty, frame_job earlier);
+        frame_job frame = new(frames_made, rows);
+        frames_made++;
+        frame.set_penalty(penalty);
+        fill_motion(frame, earlier, rows);
+        frame.evaluate();
+        return frame;
+    endfunction
+
+    // Under the reset values the design counts 1,080 rows, far more than a run can take,
+    // so such a frame ends in a core reset once its first three rows have left.
+    function automatic frame_job reset_values_frame(frame_job earlier);
+        frame_job frame = new(frames_made, 1080);
+        frames_made++;
+        fill_motion(frame, earlier, 16);
+        frame.periods = 14;
+        frame.checked_rows = 3;
+        frame.vector_beats = 2 * BLOCK_COLUMNS;
+        frame.evaluate();
+        return frame;
+    endfunction
+
+    // Firmware's view of a commit: pending must stay set until the frame that applies the
+    // set has reached line period 4.
+    task automatic wait_applied(frame_job applying, string what);
+        wait_status(PENDING | NEED_COMMIT, 16'h0, 400.0, what);
+        if (applying.luma_beats_done <= 4 * longint'(LINE_BEATS)) begin
+            fail($sformatf("%s: pending fell after %0d beats of frame %0d, before its line period 4", what, applying.luma_beats_done, applying.id));
+        end
+    endtask
+
+    task automatic request_commit(int rows, table_t penalty, frame_job next_frame, string what);
+        write_set(rows, penalty);
+        reg_write(CONTROL, COMMIT, DONE);
+        if (next_frame.luma_started) fail($sformatf("%s: the commit was made after frame %0d started", what, next_frame.id));
+    endtask
+
+    // After a ring reset the node reads its reset values, and their automatic commit is
+    // applied at line period 4 of the next frame. Firmware writes its next set while that
+    // commit is pending, which the node accepts into its working registers, and commits
+    // the set once the automatic commit has been acknowledged.
+    task automatic after_ring_reset(frame_job applying, int rows, table_t penalty, frame_job next_frame, string what);
+        expect_register(PENALTY_BASE + 8'd7, 16'hffff, 16'd28, {"PENALTY[7] after a ring reset ", what});
+        expect_register(FRAME_ROWS, 16'hffff, 16'd1080, {"FRAME_ROWS after a ring reset ", what});
+        expect_register(STATUS, PENDING, PENDING, {"STATUS after a ring reset ", what});
+        foreach (penalty[i]) reg_write(PENALTY_BASE + 8'(i), 16'(penalty[i]), DONE);
+        reg_write(FRAME_ROWS, 16'(rows), DONE);
+        reg_write(CONTROL, COMMIT, REFUSED);
+        wait_applied(applying, {"automatic commit after a ring reset ", what});
+        reg_write(CONTROL, COMMIT, DONE);
+        if (next_frame.luma_started) fail($sformatf("commit after a ring reset %s was made after frame %0d started", what, next_frame.id));
+    endtask
+
+    task automatic ring_reset_now(int ring_cycles);
+        ring_rst_n = 1'b0;
+        ring_epoch++;
+        repeat (ring_cycles) @(posedge ring_clk);
+        ring_reset_release();
+        repeat (2) @(posedge ring_clk);
+    endtask
+
+    // The set that firmware committed during a frame under the reset values is still
+    // requested at the core reset that ends the frame, so the core copies it again and
+    // applies it at once.
+    task automatic end_in_core_reset(frame_job frame, string what);
+        while (frame.rows_out < frame.checked_rows) @(posedge clk);
+        core_reset(20);
+        wait_status(PENDING | NEED_COMMIT, 16'h0, 100.0, what);
+    endtask
+
+    // DR-13: a ring reset while the core's commit unit (a) confirms a copy, (b) waits for
+    // the next frame and (c) writes the stripes. In (a) and (b) the commit is lost and the
+    // old set runs on, in (c) the written set stays. Each time the reset values follow at
+    // line period 4 of the next frame, and firmware commits a set of its own once they
+    // have been acknowledged.
+    task automatic run_commit_states();
+        frame_job frames[8];
+        table_t first_set = falling_penalty();
+        table_t lost_set = steep_penalty();
+        table_t after_confirm = falling_penalty();
+        table_t after_wait = steep_penalty();
+        table_t applied_set = falling_penalty();
+        table_t after_apply = steep_penalty();
+        ring_flit first;
+        ring_flit second;
+
+        bring_up(16, first_set);
+        frames[0] = frame_under(16, first_set, null);
+        frames[1] = reset_values_frame(frames[0]);
+        frames[2] = frame_under(24, after_confirm, null);
+        frames[3] = reset_values_frame(frames[2]);
+        frames[4] = frame_under(24, after_wait, null);
+        frames[5] = frame_under(16, applied_set, null);
+        frames[6] = reset_values_frame(frames[5]);
+        frames[7] = frame_under(16, after_apply, null);
+        expect_distinct(frames[0], lost_set, "the set lost in the confirmation");
+        expect_distinct(frames[1], first_set, "the set before the ring reset");
+        expect_distinct(frames[2], lost_set, "the set lost while waiting");
+        expect_distinct(frames[3], after_confirm, "the set before the ring reset");
+        expect_distinct(frames[5], after_wait, "the set before the cut writes");
+        expect_distinct(frames[6], applied_set, "the set before the ring reset");
+        send(frames[0]);
+        send(frames[1]);
+
+        // (a) ring reset in the confirmation
+        wait_period(frames[0], 5);
+        write_set(24, lost_set);
+        queue_packet(request(1'b1, NODE, CONTROL), COMMIT, first, second);
+        do begin
+            @(negedge ring_clk);
+            #1;
+        end while (!second.checked);
+        if (second.seen != 16'(DONE)) fail($sformatf("commit before the ring reset answered status %0d", second.seen));
+        ring_reset_now(2);
+        after_ring_reset(frames[1], 24, after_confirm, frames[2], "in the confirmation");
+        end_in_core_reset(frames[1], "commit after the confirmation case");
+        send(frames[2]);
+        send(frames[3]);
+
+        // (b) ring reset while the commit waits for the next frame
+        wait_period(frames[2], 5);
+        request_commit(16, lost_set, frames[3], "commit left waiting");
+        repeat (300) @(posedge clk);
+        #1;
+        ring_reset_now(3);
+        after_ring_reset(frames[3], 24, after_wait, frames[4], "while a commit waits");
+        end_in_core_reset(frames[3], "commit after the waiting case");
+        send(frames[4]);
+        send(frames[5]);
+        send(frames[6]);
+
+        // (c) ring reset while the stripes are written
+        wait_period(frames[4], 5);
+        request_commit(16, applied_set, frames[5], "commit cut in its writes");
+        while (frames[5].luma_beats_done <= 4 * longint'(LINE_BEATS)) @(posedge clk);
+        repeat (7) @(posedge clk);
+        #1;
+        ring_reset_now(3);
+        after_ring_reset(frames[6], 16, after_apply, frames[7], "while the stripes are written");
+        end_in_core_reset(frames[6], "commit after the writes case");
+        send(frames[7]);
+
+        wait_outputs(frames[7]);
+        check_snapshot(frames[7]);
+        wait_idle();
+        expect_flags(16'h0, 16'h0, "after the last set");
+    endtask
+
+    // DR-14: half of a new table is written when the core alone is reset, and the rest
+    // while the automatic commit after that reset is pending. The automatic commit must
+    // send the last committed set, whatever the working registers hold, and the new table
+    // applies only through firmware's own commit.
+    task automatic run_half_set();
+        frame_job frames[3];
+        table_t first_set = falling_penalty();
+        table_t second_set = steep_penalty();
+        table_t mixed_set;
+
+        bring_up(24, first_set);
+        foreach (mixed_set[i]) mixed_set[i] = i < 8 ? second_set[i] : first_set[i];
+        frames[0] = frame_under(24, first_set, null);
+        frames[1] = frame_under(24, first_set, null);
+        frames[2] = frame_under(16, second_set, null);
+        expect_distinct(frames[1], mixed_set, "the half-written set");
+        expect_distinct(frames[1], second_set, "the set in the working registers");
+        expect_distinct(frames[2], first_set, "the committed set");
+        send(frames[0]);
+
+        // half a table, then a core reset in mid-frame
+        wait_period(frames[0], 4);
+        for (int i = 0; i < 8; i++) reg_write(PENALTY_BASE + 8'(i), 16'(second_set[i]), DONE);
+        frames[0].periods = frames[0].luma_beats_done / LINE_BEATS + 2;
+        wait_period(frames[0], frames[0].periods - 1);
+
+        // the rest while the automatic commit waits for the core
+        fork
+            core_reset(2000);
+            begin
+                wait_status(PENDING | NEED_COMMIT, PENDING | NEED_COMMIT, 10.0, "automatic commit during the core reset");
+                for (int i = 8; i < PENALTY_ENTRIES; i++) reg_write(PENALTY_BASE + 8'(i), 16'(second_set[i]), DONE);
+                reg_write(FRAME_ROWS, 16'd16, DONE);
+                reg_write(CONTROL, COMMIT, REFUSED);
+                if (rst_n !== 1'b0) fail("the writes during the automatic commit outlasted the core reset");
+            end
+        join
+        wait_status(PENDING | NEED_COMMIT, 16'h0, 100.0, "automatic commit after the core reset");
+        for (int i = 0; i < PENALTY_ENTRIES; i++) begin
+            expect_register(PENALTY_BASE + 8'(i), 16'hffff, 16'(second_set[i]), "working PENALTY after the core reset");
+        end
+        expect_register(FRAME_ROWS, 16'hffff, 16'd16, "working FRAME_ROWS after the core reset");
+
+        // the old set runs until firmware commits the new one
+        send(frames[1]);
+        send(frames[2]);
+        wait_period(frames[1], 6);
+        reg_write(CONTROL, COMMIT, DONE);
+        wait_applied(frames[2], "commit of the whole table");
+        wait_outputs(frames[2]);
+        wait_idle();
+    endtask
+
+    // FRAME_ROWS raised by commits during traffic, each applied at line period 4 of the
+    // next frame. The raise from 16 to 24 rows meets a vector frame that starts with its
+    // luma frame, so block row 2 arrives under the old count and is dropped, and rows 12
+    // to 23, which need it, set the vector underrun flag and are not compared. The raise
+    // to 136 rows meets a vector frame held back to line period 4 and must run exactly.
+    // At 136 rows the block rows run to 16, so every step of block row mod 3 is taken.
+    task automatic run_frame_rows();
+        frame_job frames[3];
+        vector_job late;
+        table_t penalty = ordinary_penalty();
+
+        bring_up(16, penalty);
+        frames[0] = frame_under(16, penalty, null);
+        frames[1] = frame_under(24, penalty, null);
+        frames[1].checked_rows = 12;
+        frames[2] = frame_under(136, penalty, null);
+        send(frames[0]);
+
+        // early vector frame
+        wait_period(frames[0], 6);
+        request_commit(24, penalty, frames[1], "commit of 24 rows");
+        send(frames[1]);
+        wait_outputs(frames[0]);
+        check_snapshot(frames[0]);
+        wait_applied(frames[1], "commit of 24 rows");
+        write_set(136, penalty);
+        reg_write(CONTROL, COMMIT | CLEAR_FLAGS, DONE);
+        while (frames[1].rows_out < 13) @(posedge clk);
+        expect_flags(16'h0, 16'h2222, "after block row 2 came under the old FRAME_ROWS");
+
+        // vector frame from line period 4
+        late = vectors_of(frames[2]);
+        late.start_beats = 4 * LINE_BEATS;
+        luma_jobs.push_back(frames[2]);
+        vector_jobs.push_back(late);
+        wait_outputs(frames[1]);
+        wait_status(SNAP_VALID, SNAP_VALID, 100.0, "snapshot of the frame with dropped block rows");
+        acknowledge_snapshot();
+        wait_applied(frames[2], "commit of 136 rows");
+        wait_outputs(frames[2]);
+        check_snapshot(frames[2]);
+        wait_idle();
+        expect_flags(16'h0, 16'h0, "after a frame of 136 rows");
+    endtask
+
+    // scan_en raised in mid-frame with both clocks running, then both resets under it.
+    // Outputs out of reset are not specified while scan_en is high, those in reset are.
+    // After the resets, released with scan_en low, the block must start as from power-up.
+    task automatic run_scan_pause();
+        frame_job frames[2];
+        table_t second_set = random_penalty();
+
+        bring_up(16, ordinary_penalty());
+        frames[0] = frame_under(16, ordinary_penalty(), null);
+        frames[1] = frame_under(16, second_set, null);
+        send(frames[0]);
+        wait_period(frames[0], 12);
+
+        // shift enable in mid-frame
+        @(negedge clk);
+        scan_en = 1'b1;
+        test_mode = 1'b1;
+        abandon_traffic();
+        frames[0].periods = luma_beat / LINE_BEATS + 2;
+        repeat (64) @(posedge clk);
+        #1;
+        rst_n = 1'b0;
+        ring_rst_n = 1'b0;
+        ring_epoch++;
+
+        // outputs held by both resets
+        repeat (120) begin
+            @(negedge clk);
+            if (s_luma_tready !== 1'b0 || s_bvec_tready !== 1'b0) fail("a tready is not low in reset under scan_en");
+            if (m_vout_tvalid !== 1'b0 || m_vout_tuser !== 1'b0 || m_vout_tlast !== 1'b0 || m_vout_tdata !== 64'h0) begin
+                fail($sformatf("m_vout is not idle in reset under scan_en: valid %b user %b last %b data %h",
+                               m_vout_tvalid, m_vout_tuser, m_vout_tlast, m_vout_tdata));
+            end
+            if (ring_out_valid !== 1'b0 || ring_out_data !== 16'h0) begin
+                fail($sformatf("ring_out is not idle in reset under scan_en: valid %b data %h", ring_out_valid, ring_out_data));
+            end
+        end
+        scan_en = 1'b0;
+        repeat (2) @(posedge clk);
+        test_mode = 1'b0;
+
+        // start as from power-up
+        repeat (4) @(posedge ring_clk);
+        @(posedge clk);
+        #1;
+        rst_n = 1'b1;
+        ring_reset_release();
+        repeat (2) @(posedge ring_clk);
+        expect_register(PENALTY_BASE + 8'd9, 16'hffff, 16'd36, "PENALTY[9] after scan");
+        expect_register(FRAME_ROWS, 16'hffff, 16'd1080, "FRAME_ROWS after scan");
+        wait_status(PENDING | NEED_COMMIT, 16'h0, 50.0, "automatic commit after scan");
+        expect_flags(16'h0, 16'h0, "after scan");
+        write_set(16, second_set);
+        commit(1'b0, 1'b1);
+        send(frames[1]);
+        wait_outputs(frames[1]);
+        check_snapshot(frames[1]);
+        wait_idle();
+        expect_flags(16'h0, 16'h0, "after a frame that follows scan");
+    endtask
+
     // watchdog
     initial begin
-        #1500us;
-        fail("watchdog: the run did not finish in 1.5 ms");
+        int limit_us = 1500;
+        if ($test$plusargs("test=dr13") || $test$plusargs("test=frame_rows")) limit_us = 2500;
+        repeat (limit_us) #1us;
+        fail($sformatf("watchdog: the run did not finish in %0d us", limit_us));
         finish_run();
     end
 
     initial begin
         void'($value$plusargs("test=%s", test_name));
         verbose = $test$plusargs("verbose");
+        clear_ready_model(0);
+        ready_model_on = test_name inside {"workload", "dr1_banks", "dr2_vectors", "dr4_gap", "edges", "ring", "scan_pause"};
         case (test_name)
             "workload":    run_workload();
             "dr1_banks":   run_banks();
@@ -1572,6 +2112,10 @@ module mvu_tb;
             "dr4_gap":     run_gap();
             "edges":       run_edges();
             "ring":        run_ring();
+            "dr13_commit_states": run_commit_states();
+            "dr14_half_set":      run_half_set();
+            "frame_rows":         run_frame_rows();
+            "scan_pause":         run_scan_pause();
             default:       fail($sformatf("unknown test %s", test_name));
         endcase
         if (expected_rows.size() != 0) fail($sformatf("%0d output rows never left", expected_rows.size()));
