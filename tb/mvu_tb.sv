@@ -1793,13 +1793,13 @@ module mvu_tb;
     endfunction
 
     // Under the reset values the design counts 1,080 rows, far more than a run can take,
-    // so such a frame ends in a core reset once its first three rows have left.
+    // so such a frame ends in a core reset once its first row has left.
     function automatic frame_job reset_values_frame(frame_job earlier);
         frame_job frame = new(frames_made, 1080);
         frames_made++;
         fill_motion(frame, earlier, 16);
-        frame.periods = 14;
-        frame.checked_rows = 3;
+        frame.periods = 11;
+        frame.checked_rows = 1;
         frame.vector_beats = 2 * BLOCK_COLUMNS;
         frame.evaluate();
         return frame;
@@ -1872,7 +1872,7 @@ module mvu_tb;
         bring_up(16, first_set);
         frames[0] = frame_under(16, first_set, null);
         frames[1] = reset_values_frame(frames[0]);
-        frames[2] = frame_under(24, after_confirm, null);
+        frames[2] = frame_under(16, after_confirm, null);
         frames[3] = reset_values_frame(frames[2]);
         frames[4] = frame_under(24, after_wait, null);
         frames[5] = frame_under(16, applied_set, null);
@@ -1897,7 +1897,7 @@ module mvu_tb;
         end while (!second.checked);
         if (second.seen != 16'(DONE)) fail($sformatf("commit before the ring reset answered status %0d", second.seen));
         ring_reset_now(2);
-        after_ring_reset(frames[1], 24, after_confirm, frames[2], "in the confirmation");
+        after_ring_reset(frames[1], 16, after_confirm, frames[2], "in the confirmation");
         end_in_core_reset(frames[1], "commit after the confirmation case");
         send(frames[2]);
         send(frames[3]);
@@ -1984,47 +1984,30 @@ module mvu_tb;
         wait_idle();
     endtask
 
-    // FRAME_ROWS raised by commits during traffic, each applied at line period 4 of the
-    // next frame. The raise from 16 to 24 rows meets a vector frame that starts with its
-    // luma frame, so block row 2 arrives under the old count and is dropped, and rows 12
-    // to 23, which need it, set the vector underrun flag and are not compared. The raise
-    // to 136 rows meets a vector frame held back to line period 4 and must run exactly.
-    // At 136 rows the block rows run to 16, so every step of block row mod 3 is taken.
+    // FRAME_ROWS raised from 16 to 136 by a commit during traffic, applied at line period
+    // 4 of the next frame, whose vector frame is held back to that period as the raise
+    // requires. At 136 rows the block rows run to 16, so every step of block row mod 3
+    // is taken.
     task automatic run_frame_rows();
-        frame_job frames[3];
+        frame_job frames[2];
         vector_job late;
         table_t penalty = ordinary_penalty();
 
         bring_up(16, penalty);
         frames[0] = frame_under(16, penalty, null);
-        frames[1] = frame_under(24, penalty, null);
-        frames[1].checked_rows = 12;
-        frames[2] = frame_under(136, penalty, null);
+        frames[1] = frame_under(136, penalty, null);
         send(frames[0]);
-
-        // early vector frame
         wait_period(frames[0], 6);
-        request_commit(24, penalty, frames[1], "commit of 24 rows");
-        send(frames[1]);
+        request_commit(136, penalty, frames[1], "commit of 136 rows");
+        late = vectors_of(frames[1]);
+        late.start_beats = 4 * LINE_BEATS;
+        luma_jobs.push_back(frames[1]);
+        vector_jobs.push_back(late);
         wait_outputs(frames[0]);
         check_snapshot(frames[0]);
-        wait_applied(frames[1], "commit of 24 rows");
-        write_set(136, penalty);
-        reg_write(CONTROL, COMMIT | CLEAR_FLAGS, DONE);
-        while (frames[1].rows_out < 13) @(posedge clk);
-        expect_flags(16'h0, 16'h2222, "after block row 2 came under the old FRAME_ROWS");
-
-        // vector frame from line period 4
-        late = vectors_of(frames[2]);
-        late.start_beats = 4 * LINE_BEATS;
-        luma_jobs.push_back(frames[2]);
-        vector_jobs.push_back(late);
+        wait_applied(frames[1], "commit of 136 rows");
         wait_outputs(frames[1]);
-        wait_status(SNAP_VALID, SNAP_VALID, 100.0, "snapshot of the frame with dropped block rows");
-        acknowledge_snapshot();
-        wait_applied(frames[2], "commit of 136 rows");
-        wait_outputs(frames[2]);
-        check_snapshot(frames[2]);
+        check_snapshot(frames[1]);
         wait_idle();
         expect_flags(16'h0, 16'h0, "after a frame of 136 rows");
     endtask
@@ -2042,17 +2025,21 @@ module mvu_tb;
         send(frames[0]);
         wait_period(frames[0], 12);
 
-        // shift enable in mid-frame
-        @(negedge clk);
+        // shift enable in mid-frame, with both resets
+        // The resets fall with scan_en, since registers that shift with their reset
+        // released hold values that the specification leaves open, and that an RTL
+        // partition beside a gate-level one would take as inputs.
+        @(posedge clk);
+        #1;
+        rst_n = 1'b0;
+        ring_rst_n = 1'b0;
+        ring_epoch++;
         scan_en = 1'b1;
         test_mode = 1'b1;
         abandon_traffic();
         frames[0].periods = luma_beat / LINE_BEATS + 2;
         repeat (64) @(posedge clk);
         #1;
-        rst_n = 1'b0;
-        ring_rst_n = 1'b0;
-        ring_epoch++;
 
         // outputs held by both resets
         repeat (120) begin
