@@ -160,14 +160,50 @@ Area is the core area; utilization counts cells and macros over the core.
      - 0
      - die 12,923,144
      - 9064326
+   * - `SO3 <so3_clean_signoff_failed.rst>`_
+     - partition (clean run)
+     - sign-off, failed on gatesim
+     - +0.430
+     - 0
+     - +0.077
+     - 0
+     - 0
+     - 2,800,018, 52.8%
+     - 79ff12d
+   * - `SO4 <so4_clean_signoff.rst>`_
+     - partition (clean run)
+     - sign-off, SIGNOFF PASS
+     - +0.430
+     - 0
+     - +0.077
+     - 0
+     - 0
+     - 2,800,018, 52.8%
+     - c8f587a
+   * - `SO5 <so4_clean_signoff.rst>`_
+     - top (clean run)
+     - sign-off started, not finished
+     - not run
+     - 0
+     - not run
+     - 0
+     - not run
+     - die 12,923,144
+     - c8f587a
 
 Verification runs: `M1 <m1_mutants.rst>`_ (mutants and coverage at both
-levels).
+levels) and `G1 <g1_netlist_workload.rst>`_ (the workload on the final
+netlists).
 
 Sign-off runs: `SO1 <so1_stripe_signoff.rst>`_ (the partition, SIGNOFF PASS)
-and `SO2 <so2_top_signoff.rst>`_ (the top). Their recorded figures are in
-``signoff.csv``, which the sign-off command writes with ``--record``.
+and `SO2 <so2_top_signoff.rst>`_ (the top) on the first outlines, and the clean
+runs on the final outlines, `SO3 <so3_clean_signoff_failed.rst>`_ (stopped at
+the partition) and `SO4 and SO5 <so4_clean_signoff.rst>`_. The recorded
+figures are in ``signoff.csv``, which the sign-off command writes with
+``--record``.
 
 Pictures: ``mvu_stripe_placed.png`` (P4) and ``mvu_top_placed.png`` (T1), made
-by ``scripts/picture.py`` from the placed DEFs. Macros and partitions are dark,
-standard cells are shaded by density.
+by ``scripts/picture.py`` from the placed DEFs, and ``mvu_stripe_routed.png``
+and ``mvu_top_routed.png`` (SO4 and SO5), made by ``make pictures`` from the
+final DEFs of the clean run. Macros and partitions are dark, standard cells
+are shaded by density, fill is left out.

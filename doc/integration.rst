@@ -1,0 +1,362 @@
+Magdalena-MVU integration notes
+===============================
+
+The chip sees Magdalena-MVU as one hard block, ``mvu_top``. It is a
+rectangle of 2.82:1 with the four stripe partitions (``u_stripe0`` to
+``u_stripe3``, all of master ``mvu_stripe``) in a row from west to east and a
+band of the top's own logic, 34 rows high, along the north edge. Luma and
+block vectors enter on the west edge, per-pixel vectors leave on the east
+edge, and the register ring, clocks, resets and test ports sit on the north
+edge. The block runs on two asynchronous clocks, ``clk`` at 118 MHz and
+``ring_clk`` at 25 MHz, and takes its supply on TopMetal2. The outline is
+6,040.32 x 2,139.48 um, or 12,923,144 um2 (run T3). Each partition is
+1,469.76 x 1,954.26 um, or 2,872,293 um2, with a core of 1,449.60 x
+1,931.58 um at 52.8% routed utilization (run P5e).
+
+The function and the port protocols are specified in the implementation
+plan and in the interface description. Every figure here names the run in
+runs/ that produced it. The block's sign-off is the clean run of ``make
+signoff`` at commit c8f587a: run SO4 for the partition, which gave SIGNOFF
+PASS, and run SO5 for the top. Run SO5 had not finished when these notes were written, so the top's own
+sign-off figures are not given here, and the block is not yet declared
+signed off.
+
+Hand-off views
+--------------
+
+``make handoff`` builds every view of both levels, and ``make handoff-stripe``
+the partition's alone. The top's layout is made on the partition's views and
+its GDS merges the partition's GDS, so ``make handoff-top`` builds the
+partition first. Every view of a level is in its hand-off folder,
+``build/mvu_stripe/handoff`` or ``build/mvu_top/handoff`` in the checkout.
+
+=============== ========================================= =========================================
+view            partition ``mvu_stripe`` (run P5e)        top ``mvu_top`` (run T3)
+=============== ========================================= =========================================
+GDS             ``mvu_stripe.gds``                        ``mvu_top.gds``, with the four partitions
+                                                          merged
+LEF abstract    ``mvu_stripe.lef``                        ``mvu_top.lef``
+Liberty         ``mvu_stripe_slow_1p08V_125C.lib``,       ``mvu_top_slow_1p08V_125C.lib``,
+                ``mvu_stripe_typ_1p20V_25C.lib``,         ``mvu_top_typ_1p20V_25C.lib``,
+                ``mvu_stripe_fast_1p32V_m40C.lib``        ``mvu_top_fast_1p32V_m40C.lib``
+register clock  ``mvu_stripe_<corner>.clock`` beside
+latency         each Liberty file
+netlist         ``mvu_stripe.v``, fill removed            ``mvu_top.v``, fill removed, partitions as
+                                                          instances of ``mvu_stripe``
+SPEF            ``mvu_stripe.spef``                       ``mvu_top.spef``
+SDC             ``mvu_stripe.func.sdc``,                  ``mvu_top.func.sdc``,
+                ``mvu_stripe.shift.sdc``                  ``mvu_top.shift.sdc``
+=============== ========================================= =========================================
+
+``make check-withdrawn`` scans every netlist, LEF, Liberty, DEF, GDS, SPEF and
+SDC of both hand-off folders, the top's copy of the partition views and both
+final DEFs for the withdrawn 1024x64 SRAM. It fails if any of them names it,
+or if a view of the hand-off is missing. No result of it on the views of runs
+P5e and T3 has been recorded.
+
+A few points matter when the views are read:
+
+- The SPEF is extracted with the kit's one set of extraction rules, so the
+  same file serves every corner.
+- Each Liberty view was written in a session of its own with only that corner
+  loaded, and from the functional constraints without the port driver, so the
+  driving cell is not counted twice. The top's view at a corner reads the
+  partition's view at the same corner, so the top's Liberty rests on an
+  abstract and its figures are estimates. Setup and hold in the top view's
+  own session were +1.549 and +0.234 ns at slow, +2.711 and +0.108 ns at
+  typical, and +3.097 and +0.046 ns at fast (run T3).
+- The chip can also time the block flat from both netlists and both SPEF
+  files, with each partition's SPEF read by its instance path, as the flat
+  timing run does (``make flat-timing``, run T3).
+- The ``.clock`` file gives the partition's mean register clock latency at
+  that corner. The partition's Liberty view counts insertion delay from the
+  banks' early clock to the latest register, so a level above balances
+  against this figure instead.
+- The SDC files of both levels are written out on the built clock tree, with
+  every port delay resolved against a register clock pin, and source nothing.
+
+Kit set-up
+----------
+
+``flow/kit_setup.sh DIR`` makes the copy of the IHP SG13G2 views that every
+stage of the flow reads, and ``make kit`` runs it into ``build/kit``. The flow
+reads no view from the installed kit directly, only the layer map for the
+GDS. The copy holds the standard
+cells (technology and cell LEF, Liberty at the three corners, GDS, Verilog and
+CDL), the SRAM library and the platform's extraction files.
+
+The script does three things to the SRAM views:
+
+- It leaves out every view of ``RM_IHPSG13_1P_1024x64_c2_bm_bist``, the shape
+  that the memory release withdrew.
+- It takes the SRAM Liberty from the kit's own library rather than the flow
+  platform's copy, because the platform's copy quotes the outputs'
+  ``max_capacitance`` and reads as zero (run P4).
+- It files the SRAM fast view, characterized at 1.32 V and -55 C, under the
+  cells' fast corner name ``fast_1p32V_m40C``, so that every corner has one
+  suffix.
+
+The copy is built in a temporary folder and checked before it replaces the
+old one. The check fails when any file name or file content, GDS included,
+names the 1024x64 shape, or when the folder is empty. ``flow/kit_setup.sh
+--check DIR`` runs the check alone, and ``make test-checks`` runs it on
+``tests/cases/kit_withdrawn``, where it must fail. ``make kit`` reruns only
+when the content of the script or of a kit view changes.
+
+Clocks, resets and test
+-----------------------
+
+================ ========== ======================== =====================================
+clock            func       shift                    registers
+================ ========== ======================== =====================================
+``clk``          8.474 ns   40 ns, from the tester   everything but the ring node
+``ring_clk``     40 ns      40 ns, from the tester   ring node and its configuration sets
+================ ========== ======================== =====================================
+
+The two clocks are asynchronous, and every signal between them passes a
+two-stage synchronizer or is held data qualified by one. The chip may derive
+them from any sources with no phase relation. The ``clk`` pin sits at the
+middle of the north edge. Its tree runs along the band to the top's registers
+and to each partition's clock pin. A buffer and a few delay stages ahead of
+each partition's pin bring the mean latency of the partition's registers,
+read from its ``.clock`` file, to the mean of the top's registers at the slow
+corner. Repair and routing then lengthened the top's own branches a little,
+which costs the paths into the partitions nothing.
+
+====================================== ===================== =====================
+figure                                 slow                  fast
+====================================== ===================== =====================
+partition registers, mean latency at   1.770 ns (run P5e)    0.800 ns (run P5e)
+the partition's clock pin
+the same in sign-off, with 5% OCV      1.842 ns (run SO4)    0.769 ns (run SO4)
+derates
+partition register skew                0.151 ns (run P5e)    0.078 ns (run P5e)
+partition port register skew in        0.069 ns (run SO4)    0.036 ns (run SO4)
+sign-off
+partition registers less the top's,    -0.17 to -0.13 ns     +0.006 to +0.032 ns
+mean latency                           (run T3)              (run T3)
+====================================== ===================== =====================
+
+No sign-off figure of the top's clock tree has been recorded on the run T3
+layout, and none of the ring clock's insertion delay.
+
+Each domain has its own active-low reset (``rst_n``, ``ring_rst_n``). A reset
+is asserted asynchronously and released through a two-stage synchronizer of
+its own domain, so the reset of a domain ends at the second rising edge of its
+clock after the input rises. The inputs need no timing relation to either
+clock. The block bounds only the route from each input to its synchronizer, to
+one period of its clock. The partitions take the synchronized core reset from
+the top. Either reset may be asserted alone, and the other domain keeps
+running. No order of release is required, because after the reset of either
+domain the ring node sends its committed set to the core on its own. The
+testbench releases the core reset just before the ring reset.
+
+The test protocol has one mode of its own, scan shift. The tester holds
+``scan_en`` and ``test_mode`` at 1, runs both clocks at 25 MHz and holds both
+resets high. In ``test_mode`` the reset synchronizers are bypassed, so a reset
+input that falls during shift resets the chains. While ``scan_en`` is high
+every bank and field enable is forced off, so shifting never writes a macro.
+In functional use both test inputs must be tied or driven to 0.
+
+============= ============= ============ =========== ===================================
+chains        clock         flops each   ends        contents
+============= ============= ============ =========== ===================================
+0 to 15       ``clk``       2,200        north edge  stripe k on chains 4k to 4k+3
+16            ``clk``       936          north edge  top, west half of the band
+17            ``clk``       936          north edge  top, east half of the band
+18            ``ring_clk``  547          north edge  ring node
+============= ============= ============ =========== ===================================
+
+The chain lengths are the lists that stitching wrote in runs P5e and T3. The
+ring chain grew from 314 flops when the committed set was added. The scan
+shift simulation described in "Scan shift and reset simulations" passed with
+the ring chain at 314 flops and has not yet been run on the longer chain. A full
+load takes 2,200 shift cycles, 88 us at 25 MHz. No chain mixes the clocks,
+and no chain ends on a synchronizer's first stage.
+
+Pins and port budgets
+---------------------
+
+The west and east pins are on Metal3 and lie within the band's height at the
+top of each edge. The north pins are on Metal4. The ring, clock, reset and
+test-mode pins sit within 150 um of the middle of the north edge. The scan
+pins of chains 0 to 15 sit within 30 um of the partition pins that they feed.
+Chain 16 starts at the west end of the band and chain 17 ends at its east
+end.
+
+=================== ====================================== ======= ========= ==================
+interface           ports                                  edge    func (ns) neighbour
+=================== ====================================== ======= ========= ==================
+luma in             ``s_luma_*``                           west    3.8       frame reader,
+                                                                             abutting
+block vectors in    ``s_bvec_*``                           west    4.2       post-processor,
+                                                                             further off
+vectors out         ``m_vout_*``                           east    3.4       interpolator,
+                                                                             abutting
+register ring       ``ring_in_*``, ``ring_out_*``          north   20.0 on   the ring's
+                                                                   ring_clk  previous and next
+                                                                             nodes
+test                ``scan_en``, ``test_mode``,            north   4.237     tester
+                    ``scan_in``/``scan_out`` 0 to 17
+test, ring chain    ``scan_in[18]``, ``scan_out[18]``      north   20.0 on   tester
+                                                                   ring_clk
+=================== ====================================== ======= ========= ==================
+
+A budget is the time that the outside takes, as an input delay on the
+interface's inputs and an output delay on its outputs, so ``s_luma_tready``
+has a 3.8 ns output delay and ``m_vout_tready`` a 3.4 ns input delay. Minimum
+delays are 0 ns. Every delay is counted from the clock's mean arrival at the
+block's registers, so the chip must clock the neighbours' registers at that
+latency for the budgets to hold. With 0.25 ns of setup uncertainty the block
+keeps 4.424 ns for luma, 4.024 ns for block vectors and 4.824 ns for vectors
+out. In shift every port has 10 ns on the clock of the logic behind it. The
+block was timed with every input driven by ``sg13g2_buf_4`` and every output
+loaded with 20 fF (``constraints/mvu_top.func.sdc`` and
+``constraints/mvu_top.shift.sdc``), and a neighbour that drives weaker or
+loads harder must be checked.
+
+The budgets assume the frame reader and the interpolator abut the west and
+east edges. The post-processor may sit further off on the west, with 0.4 ns
+more of routing than the frame reader. The ring's neighbour nodes connect to
+the north pins and have 20 ns of the 40 ns ring cycle.
+
+Power
+-----
+
+=========== =============================== =============================== ======= =================
+level       grid                            supply pins                     share   static drop
+=========== =============================== =============================== ======= =================
+partition   Metal1 rails, Metal5 straps     ``VDD``, ``VSS`` on TopMetal1,  2.0%    0.047%, 0.56 mV
+            over cells and macros,          vertical straps 2.2 um wide,            (run SO4)
+            TopMetal1 straps                each net at 75.6 um pitch
+top         Metal1 rails in the band,       ``VDD``, ``VSS`` on TopMetal2,  1.0%    not measured
+            TopMetal1 and TopMetal2 mesh,   horizontal straps 4.0 um wide,
+            TopMetal2 across the            each net at 60 um pitch
+            partitions' TopMetal1 pins
+=========== =============================== =============================== ======= =================
+
+The top's supply pins are horizontal TopMetal2 straps that run across the
+whole width, 20 um inside the outline at each end, with ``VDD`` and ``VSS``
+alternating every 30 um. TopMetal2 is the kit's top metal, so the chip's grid
+must meet them on that layer. It either continues its own horizontal TopMetal2
+straps on the block's pitch and offset, or brings a TopMetal2 stub to the west
+and east end of every strap. The top's IR figure takes every strap as fed at
+its pins, so each one must be connected.
+
+The two shares add to the 3% per rail that the block may drop, measured from
+its TopMetal2 pins with the supply taken as ideal there. The chip's own drop
+from its pads to those pins therefore comes on top, and the chip must budget
+it outside the block's 3%. The partition's static drop is 0.047% of the rail
+(run SO4), so it uses little of its share. The top's drop has not been
+measured on the run T3 layout, and it will be an estimate when it is, because
+it rests on the partitions' abstracts. The workload draws 40.1 mW in one
+partition (run SO4). The whole block's power has not been measured on the run
+T3 layout.
+
+Keep-outs and routing
+---------------------
+
+The top's abstract obstructs every layer from Metal1 to TopMetal2 over the
+whole outline. Nothing of the chip may route over the block, and the chip
+connects to it only at its signal pins and its TopMetal2 straps.
+
+============= ================================= ======================================
+level         signal layers                     grid layers
+============= ================================= ======================================
+partition     Metal2 to Metal5                  Metal1, Metal5, TopMetal1
+top           Metal2 to TopMetal1               Metal1, TopMetal1, TopMetal2
+============= ================================= ======================================
+
+Inside the block the partitions are separated by channels of 40 um, which
+hold only repeaters. A strip of at least 10 um between the partitions and the
+band holds no cells, so that the top's routes can drop to the partitions'
+north-edge pins. No signal of the top crosses a partition, since each
+partition's abstract obstructs Metal1 to TopMetal1. The core sits 20 um inside
+the outline on every side and no cell stands in that margin, so neighbours may
+abut the outline. A channel that the chip leaves between the block and the
+frame reader or the interpolator comes out of their budgets, since those
+assume abutment.
+
+Registers
+---------
+
+The block has one node on the register ring, at node address 0x01. The
+address is fixed in the RTL, so no other node on the chip's ring may use it.
+A packet for another node leaves on ``ring_out`` one cycle after it arrived.
+The register map, the packet format and the write status codes are in the
+interface description, sections Register ring and Registers. That map is the
+hand-off's memory map.
+
+Throughput, latency and start-up
+--------------------------------
+
+At the ports the block takes one luma beat (two pixels of each frame) every
+cycle and gives one output beat (one pixel of each stripe) every two cycles.
+At 1,080 rows a frame is 1,088 line periods of 960 cycles, about 8.85 ms at
+118 MHz. Luma beats within a frame must be back to back, and
+``s_luma_tready`` stays high whenever the core is out of reset.
+``s_bvec_tready`` can fall while a stripe's vector queue is full.
+``m_vout_tready`` is expected high. A stall longer than the output FIFO's
+four entries loses beats, because the output timing never slips.
+
+Output row y starts exactly 9,600 cycles after the first beat of frame n+1 row
+y transferred, and its 480 beats follow one every two cycles. The sustained
+workload of the bench measured 2.0 cycles per pixel and a latency of exactly
+9,600 cycles on every row (run SO4).
+
+After power-up the chip brings the block up in this order:
+
+1. Assert both resets with both clocks running, then release them in either
+   order. The core raises ``s_luma_tready`` and ``s_bvec_tready`` in the
+   first cycle after its reset ends.
+2. The ring node sends its committed set to the core on its own, and after a
+   ring reset that set holds the reset values. Firmware may write the penalty
+   table and ``FRAME_ROWS`` meanwhile, since configuration writes are accepted
+   while only this automatic commit is pending. The values wait in the working
+   registers.
+3. Firmware polls ``STATUS`` until the pending bit reads 0 and then writes
+   ``CONTROL.COMMIT``, with ``CLEAR_FLAGS`` if the sticky flags should be
+   cleared. A ``CONTROL`` write that meets a pending commit is refused with
+   status 1 and must be repeated. Firmware then polls ``STATUS`` until the
+   pending bit falls. Before the first luma frame since the core's reset, a
+   commit is applied at once.
+4. The frame reader starts a frame with ``s_luma_tuser``. Luma beats before
+   the first ``tuser`` after a core reset are dropped. The vector frame must
+   start after that ``tuser`` and before the frame's output row 0, and block
+   row b must be in before output row 8b - 4 starts.
+
+A later commit is applied at line period 4 of the next luma frame, which lies
+between the previous frame's last output row and the next frame's first.
+Configuration writes are refused from firmware's ``COMMIT`` until the pending
+bit falls, so firmware polls it before writing the next set. After a core
+reset alone the automatic commit restores the set that firmware last
+committed, so firmware need not write it again. The time from ``COMMIT`` to
+the pending bit's fall has not been measured.
+
+What was not checked
+--------------------
+
+- The top's whole sign-off run (run SO5), and after it the scan shift
+  simulation, the four-state reset simulation and flat timing of the clean
+  run, had not finished when these notes were written. The withdrawn-shape
+  scan passed on the clean run's hand-off views of both levels.
+- The kit's extra DRC rules were left out of the partition's run, as a release
+  does above 10,000 cells (run SO4). They ran and passed at the top on the earlier outline (run SO2). The
+  top's own cells now number 11,189 in its flow's count (run T3), near that
+  line, and run SO5 prints whether they ran on the final layout.
+- Density was not checked at the partition (run SO4).
+- Only scan shift is constrained and simulated. Capture timing, test patterns
+  and fault coverage are left to the chip's test flow.
+- The top's sign-off timing uses the partition's Liberty views, so its
+  figures are estimates. The sign-off command's slack and electrical checks
+  alone passed on the top, with +1.318 ns of setup and +0.052 ns of hold (run
+  T3). Flat timing across both netlists passed in both modes at the slow and
+  fast corners, with +0.491 ns of setup and +0.047 ns of hold, both in func
+  (run T3). The worst hold path runs from ``scan_in[17]`` into a histogram
+  register.
+- The SRAM fast view is characterized at -55 C and stands in for -40 C, so
+  hold figures at the fast corner on bank paths are estimates.
+- IR drop is static only. Dynamic drop and electromigration were not
+  checked.
+- The block was timed against the assumed drivers, loads and budgets above,
+  not against the chip's real neighbours.

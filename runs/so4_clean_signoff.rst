@@ -1,0 +1,66 @@
+SO4 and SO5: the clean sign-off run
+===================================
+
+``make signoff SIGNOFF_FLAGS=--record`` in a clean checkout of commit
+c8f587a, whose build folder was empty: synthesis, both levels' flows to GDS
+and hand-off views, the sign-off command on the partition (SO4) and then on
+the top (SO5), flat timing and the project's own checks. The first call in
+that checkout also asked for ``--release``, which the sign-off command
+refuses together with ``--record`` ("CI and releases compare figures with the
+record; write it in a run of your own"), after the partition's flow had run;
+the second call went on from the stages that the first had built, since
+make reruns a stage only when its inputs' content changes.
+
+SO4, the partition
+------------------
+
+The layout is run P5e's, rebuilt exactly. The whole run::
+
+    PASS  bench        14 of 14 items passed, 828 s
+    PASS  slack        42 of 42 items passed, 928 s
+    PASS  coverage     3 of 3 items passed, 929 s
+    PASS  lvs          11 of 11 items passed, 1192 s
+    PASS  drc          3 of 3 items passed, 1388 s
+    PASS  mutants      2 of 2 items passed, 1922 s
+    PASS  gatesim      22 of 22 items passed, 2204 s
+    PASS  ir           2 of 2 items passed, 2362 s
+    PASS  goals        1 of 1 items passed, 0 s
+    SIGNOFF PASS mvu_stripe: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+==================================== =========================================
+figure                               value
+==================================== =========================================
+setup slack, worst mode and corner   +0.430 ns
+hold slack, worst mode and corner    +0.077 ns
+mean clock latency (slow, 5% OCV)    1.842 ns; port skew 0.069 ns
+static IR drop                       0.047% (0.56 mV), limit 2%
+power (workload, typical)            40.07 mW
+die area, goal                       2,872,293 um2, at most 2,875,000
+utilization (cells and macros)       52.8%
+mutants                              29 of 30, control 20 of 20
+coverage                             lines 99.83%, branches 99.35%
+bench                                2.0 cycles per pixel, 9,600 cycles
+==================================== =========================================
+
+The kit's extra DRC rules were left out, as a release does above 10,000
+cells, and density was not checked. The one surviving mutant is the lost
+reset of ``token_two`` in the sequencer, which the first edge of any reset
+reloads; the bank enable held on idle cycles and the clock gate's test pin
+were set aside by the command as changing only idle RAM pins or a test pin.
+The figures are recorded in ``signoff.csv``.
+
+SO5, the top
+------------
+
+The same make call built the top from the partition's views (run T3's
+layout, rebuilt exactly) and started its whole run at the normal bars. It had
+not finished when this record was written; its first lines::
+
+    PASS  crossings    7 of 7 items passed, 40 s
+    PASS  placement    3 of 3 items passed, 120 s
+    PASS  equiv        6 of 6 items passed, 686 s
+    PASS  grid         7 of 7 items passed, 691 s
+
+The partition's release run (``signoff run --release``, out of the build
+folder so that the top's level check keeps the normal run's report) was
+started on SO4's layout beside it.
