@@ -54,12 +54,22 @@ SO5, the top
 
 The same make call built the top from the partition's views (run T3's
 layout, rebuilt exactly) and started its whole run at the normal bars. It had
-not finished when this record was written; its first lines::
+not finished when this record was written, 23 minutes in; every check that
+had ended had passed::
 
     PASS  crossings    7 of 7 items passed, 40 s
     PASS  placement    3 of 3 items passed, 120 s
     PASS  equiv        6 of 6 items passed, 686 s
     PASS  grid         7 of 7 items passed, 691 s
+    PASS  lvs          10 of 10 items passed, 1096 s
+    PASS  macros       7 of 7 items passed, 1301 s
+    PASS  routing      6 of 6 items passed, 1324 s
+    PASS  power        4 of 4 items passed, 1354 s
+    PASS  clocks       16 of 16 items passed, 1357 s
+    PASS  sdc          21 of 21 items passed, 1358 s
+
+Bench, gate-level simulation, mutants, coverage, slack, IR drop, DRC and the
+level check had not ended.
 
 The partition's release run (``signoff run --release``, out of the build
 folder so that the top's level check keeps the normal run's report) was
