@@ -57,10 +57,16 @@ layout, rebuilt exactly) and started its whole run at the normal bars. It had
 not finished when this record was written, 23 minutes in; every check that
 had ended had passed::
 
+    PASS  antenna      1 of 1 items passed, 39 s
     PASS  crossings    7 of 7 items passed, 40 s
     PASS  placement    3 of 3 items passed, 120 s
     PASS  equiv        6 of 6 items passed, 686 s
     PASS  grid         7 of 7 items passed, 691 s
+    PASS  parasitics   3 of 3 items passed, 737 s
+    PASS  electrical   19 of 19 items passed, 828 s
+    PASS  bench        15 of 15 items passed, 880 s
+    PASS  slack        45 of 45 items passed, 895 s
+    PASS  corners      12 of 12 items passed, 898 s
     PASS  lvs          10 of 10 items passed, 1096 s
     PASS  macros       7 of 7 items passed, 1301 s
     PASS  routing      6 of 6 items passed, 1324 s
@@ -68,8 +74,8 @@ had ended had passed::
     PASS  clocks       16 of 16 items passed, 1357 s
     PASS  sdc          21 of 21 items passed, 1358 s
 
-Bench, gate-level simulation, mutants, coverage, slack, IR drop, DRC and the
-level check had not ended.
+Gate-level simulation, mutants, coverage, the RTL checks, IR drop, DRC, the
+goals and the level check had not ended.
 
 The partition's release run (``signoff run --release``, out of the build
 folder so that the top's level check keeps the normal run's report) was
