@@ -182,12 +182,12 @@ Area is the core area; utilization counts cells and macros over the core.
      - c8f587a
    * - `SO5 <so4_clean_signoff.rst>`_
      - top (clean run)
-     - sign-off started, not finished
-     - not run
+     - sign-off, SIGNOFF PASS
+     - +1.318
      - 0
-     - not run
+     - +0.052
      - 0
-     - not run
+     - 0
      - die 12,923,144
      - c8f587a
 

@@ -53,30 +53,36 @@ SO5, the top
 ------------
 
 The same make call built the top from the partition's views (run T3's
-layout, rebuilt exactly) and started its whole run at the normal bars. It had
-not finished when this record was written, 23 minutes in; every check that
-had ended had passed::
+layout, rebuilt exactly) and ran its whole run at the normal bars::
 
-    PASS  antenna      1 of 1 items passed, 39 s
-    PASS  crossings    7 of 7 items passed, 40 s
-    PASS  placement    3 of 3 items passed, 120 s
-    PASS  equiv        6 of 6 items passed, 686 s
-    PASS  grid         7 of 7 items passed, 691 s
-    PASS  parasitics   3 of 3 items passed, 737 s
-    PASS  electrical   19 of 19 items passed, 828 s
     PASS  bench        15 of 15 items passed, 880 s
     PASS  slack        45 of 45 items passed, 895 s
-    PASS  corners      12 of 12 items passed, 898 s
     PASS  lvs          10 of 10 items passed, 1096 s
-    PASS  macros       7 of 7 items passed, 1301 s
-    PASS  routing      6 of 6 items passed, 1324 s
-    PASS  power        4 of 4 items passed, 1354 s
-    PASS  clocks       16 of 16 items passed, 1357 s
-    PASS  sdc          21 of 21 items passed, 1358 s
+    PASS  ir           2 of 2 items passed, 1403 s
+    PASS  gatesim      22 of 22 items passed, 1412 s
+    PASS  drc          3 of 3 items passed, 1527 s
+    PASS  mutants      2 of 2 items passed, 1786 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        4 of 4 items passed, 0 s
+    SIGNOFF PASS mvu_top: 30 passed; not applicable: frozen, rebuilt, faults, record
 
-Gate-level simulation, mutants, coverage, the RTL checks, IR drop, DRC, the
-goals and the level check had not ended.
+==================================== =========================================
+figure                               value
+==================================== =========================================
+setup slack, worst mode and corner   +1.318 ns (partitions by their views)
+hold slack, worst mode and corner    +0.052 ns
+static IR drop                       0.104% (1.25 mV), limit 1%, estimate
+power (workload, with partitions)    170.1 mW, estimate
+die area, goal                       12,923,144 um2, at most 12,950,000
+logic cells of the top               6,832 (7,155 synthesized)
+mutants                              28 of 30, control 20 of 20
+coverage                             lines 99.69%, branches 98.92%
+==================================== =========================================
 
-The partition's release run (``signoff run --release``, out of the build
-folder so that the top's level check keeps the normal run's report) was
-started on SO4's layout beside it.
+The top now has over 10,000 cells, so the kit's extra DRC rules were left out
+here too ("the kit's extra rules were not run: decks.extra_rules is false in
+a design of over 10,000 cells"); they last ran at the top on the earlier
+outline (SO2). Density was not checked. Both levels' figures are recorded in
+``signoff.csv``. The project's checks that make runs after the top (flat
+timing, the withdrawn-shape scan, scan shift and reset simulations) and the
+release runs had not ended when this record was written.
