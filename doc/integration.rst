@@ -17,9 +17,9 @@ The function and the port protocols are specified in the implementation
 plan and in the interface description. Every figure here names the run in
 runs/ that produced it. The block's sign-off is the clean run of ``make
 signoff`` at commit c8f587a: run SO4 for the partition, which gave SIGNOFF
-PASS, and run SO5 for the top. Run SO5 had not finished when these notes were written, so the top's own
-sign-off figures are not given here, and the block is not yet declared
-signed off.
+PASS, and run SO5 for the top. Run SO5 gave SIGNOFF PASS as well: setup +1.318 ns, hold +0.052 ns, static
+IR drop 0.104% (1.25 mV, an estimate on the partitions' abstracts), workload
+power 170.1 mW for the block (an estimate for the same reason).
 
 Hand-off views
 --------------
@@ -336,14 +336,13 @@ the pending bit's fall has not been measured.
 What was not checked
 --------------------
 
-- The top's whole sign-off run (run SO5), and after it the scan shift
-  simulation, the four-state reset simulation and flat timing of the clean
-  run, had not finished when these notes were written. The withdrawn-shape
+- The scan shift simulation, the four-state reset simulation and flat timing
+  of the clean run, which follow the top's sign-off, had not finished when
+  these notes were written, and the release runs have not been made. The withdrawn-shape
   scan passed on the clean run's hand-off views of both levels.
 - The kit's extra DRC rules were left out of the partition's run, as a release
-  does above 10,000 cells (run SO4). They ran and passed at the top on the earlier outline (run SO2). The
-  top's own cells now number 11,189 in its flow's count (run T3), near that
-  line, and run SO5 prints whether they ran on the final layout.
+  does above 10,000 cells (run SO4). The top now has over 10,000 cells too, and run SO5 left them out there as
+  well; they last ran and passed at the top on the earlier outline (run SO2).
 - Density was not checked at the partition (run SO4).
 - Only scan shift is constrained and simulated. Capture timing, test patterns
   and fault coverage are left to the chip's test flow.

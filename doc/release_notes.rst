@@ -12,10 +12,9 @@ and a 256x32 candidate field, sit in a row under the top's band of logic.
 Release 1.0 is prepared at commit c8f587a, and is not yet released. Its
 layouts were built from a clean checkout with an empty build folder by ``make
 signoff SIGNOFF_FLAGS=--record``, which gave SIGNOFF PASS on the partition
-(run SO4) and started the top's whole run (run SO5). The release runs
-(``signoff run --release`` on those layouts, which allow nothing open) had
-not passed at both levels when these notes were written: the partition's was
-running and the top's waits for SO5. Until both pass, this is a release
+(run SO4) and on the top (run SO5). The release runs (``signoff run
+--release`` on those layouts, which allow nothing open) had not passed at both
+levels when these notes were written. Until both pass, this is a release
 candidate and not release 1.0.
 
 Targets and results
@@ -65,7 +64,7 @@ protocol, power connection and start-up sequence.
 What is open or was not checked
 -------------------------------
 
-- The top's whole sign-off run (SO5) and the release runs of both levels.
+- The release runs of both levels.
 - The scan shift and four-state reset simulations on the final netlists of
   runs P5e and T3, which ``make signoff`` runs after the top's sign-off. They
   passed on the earlier layouts (runs B1 and T2).
