@@ -83,6 +83,15 @@ The top now has over 10,000 cells, so the kit's extra DRC rules were left out
 here too ("the kit's extra rules were not run: decks.extra_rules is false in
 a design of over 10,000 cells"); they last ran at the top on the earlier
 outline (SO2). Density was not checked. Both levels' figures are recorded in
-``signoff.csv``. The project's checks that make runs after the top (flat
-timing, the withdrawn-shape scan, scan shift and reset simulations) and the
-release runs had not ended when this record was written.
+``signoff.csv``. The project's checks that make ran after the top all
+passed::
+
+    func slow setup wns_ns 0.491 tns_ns 0.000
+    func fast hold wns_ns 0.047 tns_ns 0.000
+    shift slow hold wns_ns 0.124 tns_ns 0.000
+    withdrawn: PASS, no view names RM_IHPSG13_1P_1024x64 (2 netlist, 3 LEF, 9 Liberty, 2 DEF, 2 GDS, 2 SPEF, 4 SDC read)
+    scan shift of mvu_top at final: PASS, 19 chains of 2200 (16 of them) 936 936 547 flops, 20 s
+    four-state reset of mvu_top netlist: PASS, 6 control outputs known in 1890 samples over 3 resets, 8 s
+
+The whole make call took 71 minutes. The release runs had not run when this
+record was written.
