@@ -79,6 +79,16 @@ mutants                              28 of 30, control 20 of 20
 coverage                             lines 99.69%, branches 98.92%
 ==================================== =========================================
 
+Mutants at the top, 28 of 30 caught. Two survive: 27 moves the row-start
+field reads (``fetch_cycle <= 1`` inverted) within their window, which only
+changes when ``s_bvec_tready`` falls under a source that fills the queue, a
+case that the cycle-by-cycle ready check does not reach in the runs that
+keep ``FRAME_ROWS``; 29 holds one bit of stripe 2's word packing, on a lane
+that no beat of the bench reaches. Two more were set aside by the command: the
+bank enable's ``scan_en`` term (16), which shows only while ``scan_en`` is
+high, and one address bit of a field inverted at every access (20). Each is
+a weakness of the bench, not changed in the design.
+
 The top now has over 10,000 cells, so the kit's extra DRC rules were left out
 here too ("the kit's extra rules were not run: decks.extra_rules is false in
 a design of over 10,000 cells"); they last ran at the top on the earlier
