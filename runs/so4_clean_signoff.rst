@@ -81,9 +81,9 @@ coverage                             lines 99.69%, branches 98.92%
 
 Mutants at the top, 28 of 30 caught. Two survive: 27 moves the row-start
 field reads (``fetch_cycle <= 1`` inverted) within their window, which only
-changes when ``s_bvec_tready`` falls under a source that fills the queue, a
-case that the cycle-by-cycle ready check does not reach in the runs that
-keep ``FRAME_ROWS``; 29 holds one bit of stripe 2's word packing, on a lane
+changes when ``s_bvec_tready`` falls under a source that fills the queue;
+as record M2 argues, no input that the interface allows seems to reach it,
+since stripe 0 stops the source first; 29 holds one bit of stripe 2's word packing, on a lane
 that no beat of the bench reaches. Two more were set aside by the command: the
 bank enable's ``scan_en`` term (16), which shows only while ``scan_en`` is
 high, and one address bit of a field inverted at every access (20). Each is
