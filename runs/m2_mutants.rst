@@ -138,3 +138,22 @@ writes, and the run takes a commit that waits for the next frame as a copy. The
 outcome of a ``FRAME_ROWS`` raise whose vector frame starts early (block rows
 dropped, ``stat_flags[1]``) is not run, for time. Gate-level runs of the new
 cases were not part of this run.
+
+Weaknesses found while writing these runs
+-----------------------------------------
+
+- The interface description's table of where requests meet has no row for a
+  ring reset while a confirmed commit waits for the next frame. The run
+  treats it as a ring reset during the commit's copy, as DR-13 does.
+- After a ring reset in mid-traffic the reset value of ``FRAME_ROWS`` (1,080)
+  is applied at the next line period 4, and firmware cannot commit its own set
+  before then, so a source that sends fewer rows cuts that frame with its next
+  ``tuser``. The interface does not define a frame cut short; on the RTL the
+  next vector frame stalled and its rows ran on the old vectors. The
+  commit-state run therefore ends each such frame with a core reset.
+- The specified outcome of a ``FRAME_ROWS`` raise that meets an early vector
+  frame (block rows dropped, ``stat_flags[1]``) is not tested, to keep the
+  bench short.
+- Two branches of the ring node (the gated working and committed registers
+  clocked with no enable while ``scan_en`` is high and the ring reset is
+  released) are not covered since the scan pause asserts both resets.
