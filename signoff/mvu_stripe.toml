@@ -58,3 +58,10 @@ reason = "unused bits of the vector beat and of the configuration word, and the 
 # release leaves them out above 10,000 cells, and every run prints that they are off.
 [decks]
 extra_rules = false
+
+# The bench must catch a stripe whose vector ready falls at eleven queued entries
+# instead of ten: the workload's ready model sees the late fall.
+[[fault]]
+patch = "tests/cases/vector_ready_at_eleven.patch"
+fails = "bench:run/test=workload"
+release = true

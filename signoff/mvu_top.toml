@@ -77,3 +77,10 @@ scheme = "qualified"
 from = ["u_ring_node.clear_request", "u_ring_node.frame_blocks", "u_ring_node.penalty"]
 to = ["u_commit.staging"]
 reason = "configuration set held by the ring node during a commit, copied by the core on the synchronized request"
+
+# The bench must catch a ring node whose output data follows its input during the
+# ring reset: the scan pause run holds the ring in reset and watches ring_out_data.
+[[fault]]
+patch = "tests/cases/ring_data_in_reset.patch"
+fails = "bench:run/test=scan_pause"
+release = true
