@@ -115,5 +115,16 @@ $(STRIPE)/reports/7_clock_$(1).figures: $(SUMS)/stripe_clock_$(1).sum
 endef
 $(foreach corner,$(CLOCK_CORNERS),$(eval $(call clock_figures,$(corner))))
 
-clock-stripe: $(foreach corner,$(CLOCK_CORNERS),$(STRIPE)/reports/7_clock_$(corner).figures)
+# the same registers' mean arrival under the timing view's SDC, which has no port drivers
+define view_latency
+INPUTS_stripe_view_latency_$(1) = flow/view_latency.tcl $(STRIPE)/final.odb $(STRIPE)/mvu_stripe.view_$(1).sdc $(BACKEND_COMMON)
+$(SUMS)/stripe_view_latency_$(1).sum: $(STRIPE)/final.odb $(STRIPE)/reports/6_view_$(1).figures $(KIT)/kit.done
+$(STRIPE)/reports/7_view_latency_$(1).figures: $(SUMS)/stripe_view_latency_$(1).sum
+	@mkdir -p $(STRIPE)/logs
+	$(STRIPE_ENV) CLOCK_CORNER=$(1) $$(call layout_stage,flow/view_latency.tcl,$(STRIPE)/logs/7_view_latency_$(1).log)
+endef
+$(foreach corner,$(CLOCK_CORNERS),$(eval $(call view_latency,$(corner))))
+
+clock-stripe: $(foreach corner,$(CLOCK_CORNERS),$(STRIPE)/reports/7_clock_$(corner).figures \
+		$(STRIPE)/reports/7_view_latency_$(corner).figures)
 	@cat $^
