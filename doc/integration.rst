@@ -15,11 +15,14 @@ edge. The block runs on two asynchronous clocks, ``clk`` at 118 MHz and
 
 The function and the port protocols are specified in the implementation
 plan and in the interface description. Every figure here names the run in
-runs/ that produced it. The block's sign-off is the clean run of ``make
-signoff`` at commit c8f587a: run SO4 for the partition, which gave SIGNOFF
-PASS, and run SO5 for the top. Run SO5 gave SIGNOFF PASS as well: setup +1.318 ns, hold +0.052 ns, static
-IR drop 0.104% (1.25 mV, an estimate on the partitions' abstracts), workload
-power 170.1 mW for the block (an estimate for the same reason).
+runs/ that produced it. These notes go with release 1.0, commit 5e20f8d. Its
+layouts are those of the clean run of ``make signoff`` at commit c8f587a,
+which gave SIGNOFF PASS on the partition (run SO4) and on the top (run SO5),
+and its release runs passed at both levels on the same layouts (run R1). At
+the top: setup +1.318 ns, hold +0.052 ns, static IR drop 0.104% (1.25 mV, an
+estimate on the partitions' abstracts), workload power 170.1 mW for the block
+(an estimate for the same reason). Runs P5e and T3 are the layouts that the
+clean run rebuilt exactly.
 
 Hand-off views
 --------------
@@ -51,8 +54,9 @@ SDC             ``mvu_stripe.func.sdc``,                  ``mvu_top.func.sdc``,
 ``make check-withdrawn`` scans every netlist, LEF, Liberty, DEF, GDS, SPEF and
 SDC of both hand-off folders, the top's copy of the partition views and both
 final DEFs for the withdrawn 1024x64 SRAM. It fails if any of them names it,
-or if a view of the hand-off is missing. No result of it on the views of runs
-P5e and T3 has been recorded.
+or if a view of the hand-off is missing. On the clean run's views it passed:
+2 netlists, 3 LEF, 9 Liberty, 2 DEF, 2 GDS, 2 SPEF and 4 SDC files read, none
+naming the withdrawn shape.
 
 A few points matter when the views are read:
 
@@ -71,7 +75,11 @@ A few points matter when the views are read:
 - The ``.clock`` file gives the partition's mean register clock latency at
   that corner. The partition's Liberty view counts insertion delay from the
   banks' early clock to the latest register, so a level above balances
-  against this figure instead.
+  against this figure instead. Like the Liberty view, it is read from an
+  ideal edge at the clock pin: 1.638 ns at slow and 0.754 ns at fast, where
+  the functional SDC, which also counts the clock port's driving cell, gives
+  1.770 and 0.800 ns from the same SPEF (run R1). The chip's own driver and
+  slew at the pin come on top.
 - The SDC files of both levels are written out on the built clock tree, with
   every port delay resolved against a register clock pin, and source nothing.
 
@@ -137,8 +145,12 @@ partition registers less the top's,    -0.17 to -0.13 ns     +0.006 to +0.032 ns
 mean latency                           (run T3)              (run T3)
 ====================================== ===================== =====================
 
-No sign-off figure of the top's clock tree has been recorded on the run T3
-layout, and none of the ring clock's insertion delay.
+The sign-off command's own clock figures at the top, with its 5% derates
+(run SO5, equal in run R1): clock arrival of ``clk`` 2.678 ns at slow and
+1.125 ns at fast, of ``ring_clk`` 1.172 ns and 0.502 ns; clock skew 0.125 ns,
+port skew 0.054 ns and clock slew 54.7 ps. The project's clock figures of the
+same layout, without derates, put the top's registers at 2.483 to 2.586 ns
+(mean 2.510 ns) at slow and 1.057 to 1.103 ns at fast (clean run).
 
 Each domain has its own active-low reset (``rst_n``, ``ring_rst_n``). A reset
 is asserted asynchronously and released through a two-stage synchronizer of
@@ -169,9 +181,9 @@ chains        clock         flops each   ends        contents
 
 The chain lengths are the lists that stitching wrote in runs P5e and T3. The
 ring chain grew from 314 flops when the committed set was added. The scan
-shift simulation described in "Scan shift and reset simulations" passed with
-the ring chain at 314 flops and has not yet been run on the longer chain. A full
-load takes 2,200 shift cycles, 88 us at 25 MHz. No chain mixes the clocks,
+shift simulation described in "Scan shift and reset simulations" passed on all
+19 chains of the final netlists, the ring chain at 547 flops, in the clean run
+at commit c8f587a. A full load takes 2,200 shift cycles, 88 us at 25 MHz. No chain mixes the clocks,
 and no chain ends on a synchronizer's first stage.
 
 Pins and port budgets
@@ -247,11 +259,11 @@ The two shares add to the 3% per rail that the block may drop, measured from
 its TopMetal2 pins with the supply taken as ideal there. The chip's own drop
 from its pads to those pins therefore comes on top, and the chip must budget
 it outside the block's 3%. The partition's static drop is 0.047% of the rail
-(run SO4), so it uses little of its share. The top's drop has not been
-measured on the run T3 layout, and it will be an estimate when it is, because
-it rests on the partitions' abstracts. The workload draws 40.1 mW in one
-partition (run SO4). The whole block's power has not been measured on the run
-T3 layout.
+(run SO4), so it uses little of its share. The top's static drop is 0.104%
+(1.25 mV, runs SO5 and R1), an estimate, because it rests on the partitions'
+abstracts. The workload draws
+40.1 mW in one partition (run SO4) and 170.1 mW in the whole block (run SO5,
+with each partition counted by its own run).
 
 Keep-outs and routing
 ---------------------
@@ -336,22 +348,20 @@ the pending bit's fall has not been measured.
 What was not checked
 --------------------
 
-- The scan shift simulation, the four-state reset simulation and flat timing
-  of the clean run, which follow the top's sign-off, had not finished when
-  these notes were written, and the release runs have not been made. The withdrawn-shape
-  scan passed on the clean run's hand-off views of both levels.
-- The kit's extra DRC rules were left out of the partition's run, as a release
-  does above 10,000 cells (run SO4). The top now has over 10,000 cells too, and run SO5 left them out there as
-  well; they last ran and passed at the top on the earlier outline (run SO2).
-- Density was not checked at the partition (run SO4).
+- The kit's extra DRC rules were left out at both levels, as a release does
+  above 10,000 cells (runs SO4, SO5 and R1); they last ran and passed at the
+  top on its first outline (run SO2). Density was checked at neither level.
+- The project's own checks after the top's sign-off (flat timing, the
+  withdrawn-shape scan, scan shift through the 19 chains and the four-state
+  reset simulation) ran in the clean run at commit c8f587a and passed there;
+  the release runs did not run them again.
 - Only scan shift is constrained and simulated. Capture timing, test patterns
   and fault coverage are left to the chip's test flow.
 - The top's sign-off timing uses the partition's Liberty views, so its
-  figures are estimates. The sign-off command's slack and electrical checks
-  alone passed on the top, with +1.318 ns of setup and +0.052 ns of hold (run
-  T3). Flat timing across both netlists passed in both modes at the slow and
-  fast corners, with +0.491 ns of setup and +0.047 ns of hold, both in func
-  (run T3). The worst hold path runs from ``scan_in[17]`` into a histogram
+  figures are estimates: +1.318 ns of setup and +0.052 ns of hold (runs SO5
+  and R1). Flat timing across both netlists passed in both modes at the slow
+  and fast corners, with +0.491 ns of setup and +0.047 ns of hold, both in
+  func (clean run at c8f587a, as in run T3). The worst hold path runs from ``scan_in[17]`` into a histogram
   register.
 - The SRAM fast view is characterized at -55 C and stands in for -40 C, so
   hold figures at the fast corner on bank paths are estimates.

@@ -190,6 +190,16 @@ Area is the core area; utilization counts cells and macros over the core.
      - 0
      - die 12,923,144
      - c8f587a
+   * - `R1 <r1_release.rst>`_
+     - both (release runs)
+     - sign-off ``--release``, SIGNOFF PASS at both levels
+     - +0.430, +1.318
+     - 0
+     - +0.077, +0.052
+     - 0
+     - 0
+     - as SO4 and SO5
+     - 5e20f8d
 
 Verification runs: `M1 <m1_mutants.rst>`_ (mutants and coverage at both
 levels) and `G1 <g1_netlist_workload.rst>`_ (the workload on the final
@@ -200,7 +210,8 @@ and `SO2 <so2_top_signoff.rst>`_ (the top) on the first outlines, and the clean
 runs on the final outlines, `SO3 <so3_clean_signoff_failed.rst>`_ (stopped at
 the partition) and `SO4 and SO5 <so4_clean_signoff.rst>`_. The recorded
 figures are in ``signoff.csv``, which the sign-off command writes with
-``--record``.
+``--record``. The release runs of release 1.0, on the layouts of SO4 and SO5,
+are `R1 <r1_release.rst>`_.
 
 Pictures: ``mvu_stripe_placed.png`` (P4) and ``mvu_top_placed.png`` (T1), made
 by ``scripts/picture.py`` from the placed DEFs, and ``mvu_stripe_routed.png``

@@ -87,7 +87,10 @@ Bad inputs in tests/cases show that the new checks can fail:
 ``vector_ready_at_eleven.patch`` (a stripe's ready falls at eleven queued
 entries instead of ten) fails ``workload``, ``dr2_vectors`` and ``ring`` on
 the ready model, and ``ring_data_in_reset.patch`` (the ring output data
-follows its input during the ring reset) fails ``scan_pause``.
+follows its input during the ring reset) fails ``scan_pause``. Both were
+applied by hand in this run. Since commit 5e20f8d each is a release fault of
+the sign-off configuration, the first at the partition and the second at the
+top, and the release runs caught both (run R1).
 
 Survivors
 ---------
