@@ -70,7 +70,8 @@
       "+test=dr13_commit_states",
       "+test=dr14_half_set",
       "+test=frame_rows",
-      "+test=scan_pause"
+      "+test=scan_pause",
+      "+test=frame_rows_early"
     ]
   },
   "spec": "doc/plan.rst",

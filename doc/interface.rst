@@ -257,7 +257,11 @@ commit raising ``FRAME_ROWS``, vector frame early     the stripes judge vector b
                                                       the set is applied at line period 4, so block rows
                                                       at or above the old R / 8 that arrive earlier are
                                                       dropped, and the output rows that need them set
-                                                      ``stat_flags[1]`` and read stale field words
+                                                      ``stat_flags[1]`` and read stale field words (in a
+                                                      slot not written since reset, its power-up
+                                                      content). Any word reads only lines within 9 of
+                                                      the row and inside the frame, so only those rows'
+                                                      vectors and the frame's histogram are affected
 ring reset during a commit's copy                     the core drops the copy and keeps the old set
                                                       until the ring's automatic commit of its reset
                                                       values

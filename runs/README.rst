@@ -201,9 +201,11 @@ Area is the core area; utilization counts cells and macros over the core.
      - as SO4 and SO5
      - 5e20f8d
 
-Verification runs: `M1 <m1_mutants.rst>`_ (mutants and coverage at both
-levels) and `G1 <g1_netlist_workload.rst>`_ (the workload on the final
-netlists).
+Verification runs: `M1 <m1_mutants.rst>`_ and `M2 <m2_mutants.rst>`_
+(mutants and coverage at both levels), `G1 <g1_netlist_workload.rst>`_ (the
+workload on the final netlists) and, after release 1.0, `M3
+<m3_frame_rows_early.rst>`_ (the early vector frame under a raised
+``FRAME_ROWS``, and a probe of a never-written field slot).
 
 Sign-off runs: `SO1 <so1_stripe_signoff.rst>`_ (the partition, SIGNOFF PASS)
 and `SO2 <so2_top_signoff.rst>`_ (the top) on the first outlines, and the clean

@@ -65,3 +65,10 @@ extra_rules = false
 patch = "tests/cases/vector_ready_at_eleven.patch"
 fails = "bench:run/test=workload"
 release = true
+
+# The bench must catch a stripe that keeps every block row below 135 whatever
+# FRAME_ROWS holds: an early vector frame's rows at the old R would then not drop.
+[[fault]]
+patch = "tests/cases/frame_rows_early_bad.patch"
+fails = "bench:run/test=frame_rows_early"
+release = true

@@ -1999,8 +1999,9 @@ module mvu_tb;
         send(frames[0]);
         wait_period(frames[0], 6);
         request_commit(136, penalty, frames[1], "commit of 136 rows");
+        // one beat more, since the luma count holds the beat driven in this cycle
         late = vectors_of(frames[1]);
-        late.start_beats = 4 * LINE_BEATS;
+        late.start_beats = 4 * LINE_BEATS + 1;
         luma_jobs.push_back(frames[1]);
         vector_jobs.push_back(late);
         wait_outputs(frames[0]);
@@ -2010,6 +2011,86 @@ module mvu_tb;
         check_snapshot(frames[1]);
         wait_idle();
         expect_flags(16'h0, 16'h0, "after a frame of 136 rows");
+    endtask
+
+    // FRAME_ROWS raised from 24 to 32 by a commit during traffic, with the next vector
+    // frame sent at once after its luma tuser. Until the raise applies at line period 4
+    // the stripes keep only block rows 0 to 2, so block row 3 is dropped and output rows
+    // 20 to 31, its users, must set stat_flags[1] in every stripe. Their vectors are not
+    // compared, but their beats and timing are. A commit with CLEAR_FLAGS then applies at
+    // line period 4 of the next frame, which is sent in the allowed order and must run
+    // exact with the flags clear. The first frame has 24 rows so that every field slot
+    // holds a written block row before the case, because a slot never written since
+    // power-up would give the stale rows words that the write path never produces.
+    task automatic run_frame_rows_early();
+        frame_job frames[3];
+        vector_job early;
+        vector_job late;
+        table_t penalty = ordinary_penalty();
+        int old_rows = 24;
+        int new_rows = 32;
+        int dropped_block_row = old_rows / BLOCK_SIZE;
+        int first_stale_row = 8 * dropped_block_row - 4;
+        longint period4_beats = 4 * longint'(LINE_BEATS);
+
+        bring_up(old_rows, penalty);
+        frames[0] = frame_under(old_rows, penalty, null);
+        frames[1] = frame_under(new_rows, penalty, null);
+        frames[2] = frame_under(new_rows, penalty, frames[1]);
+        for (int row = first_stale_row; row < new_rows; row++) begin
+            for (int lane = 0; lane < STRIPES; lane++) frames[1].lane_skipped[row * STRIPES + lane] = 1'b1;
+        end
+        send(frames[0]);
+        wait_period(frames[0], 6);
+        request_commit(new_rows, penalty, frames[1], "commit of 32 rows");
+        early = vectors_of(frames[1]);
+        luma_jobs.push_back(frames[1]);
+        vector_jobs.push_back(early);
+
+        // The luma count already holds the beat driven in the same cycle, so one beat more
+        // keeps the vector tuser off the last beat of line period 3.
+        late = vectors_of(frames[2]);
+        late.start_beats = 4 * LINE_BEATS + 1;
+        luma_jobs.push_back(frames[2]);
+        vector_jobs.push_back(late);
+
+        // whole vector frame ahead of line period 4
+        while (!early.done) @(posedge clk);
+        if (early.first_cycle <= frames[1].tuser_cycle || frames[1].luma_beats_done >= period4_beats) begin
+            fail($sformatf("the early vector frame ran from cycle %0d to %0d of its luma frame, not within line periods 0 to 3",
+                           early.first_cycle - frames[1].tuser_cycle, cycle - frames[1].tuser_cycle));
+        end
+        wait_outputs(frames[0]);
+        check_snapshot(frames[0]);
+        expect_flags(16'h0, 16'h0, "after the frame of 24 rows");
+        wait_applied(frames[1], "commit of 32 rows");
+
+        // flags from the first row that needs the dropped block row
+        while (frames[1].rows_out < first_stale_row - 1) @(posedge clk);
+        expect_flags(16'h0, 16'h0, $sformatf("with rows 0 to %0d of the raised frame out", first_stale_row - 2));
+        while (frames[1].rows_out < first_stale_row + 1) @(posedge clk);
+        expect_flags(16'h0, 16'h2222, $sformatf("once row %0d has started without block row %0d", first_stale_row, dropped_block_row));
+
+        // flag clear at the next frame
+        reg_write(CONTROL, COMMIT | CLEAR_FLAGS, DONE);
+        wait_outputs(frames[1]);
+        if (frames[1].rows_out != new_rows) fail($sformatf("%0d rows of the raised frame left, expected %0d", frames[1].rows_out, new_rows));
+        expect_flags(16'h0, 16'h2222, "after the raised frame, with the clearing commit waiting");
+        expect_register(STATUS, PENDING, PENDING, "STATUS with the clearing commit waiting");
+        if (frames[2].luma_beats_done >= period4_beats) fail("the flags were read after the clearing commit could apply");
+        wait_status(SNAP_VALID, SNAP_VALID, 400.0, "snapshot of the raised frame");
+        acknowledge_snapshot();
+        wait_applied(frames[2], "clearing commit");
+        if (!late.started || late.first_cycle - frames[2].tuser_cycle < period4_beats) begin
+            fail($sformatf("the vector frame sent in order started in cycle %0d of its luma frame, before line period 4",
+                           late.first_cycle - frames[2].tuser_cycle));
+        end
+        expect_flags(16'h0, 16'h0, "after the clearing commit");
+
+        wait_outputs(frames[2]);
+        check_snapshot(frames[2]);
+        wait_idle();
+        expect_flags(16'h0, 16'h0, "after a frame of 32 rows in order");
     endtask
 
     // scan_en raised in mid-frame with both clocks running, then both resets under it.
@@ -2102,6 +2183,7 @@ module mvu_tb;
             "dr13_commit_states": run_commit_states();
             "dr14_half_set":      run_half_set();
             "frame_rows":         run_frame_rows();
+            "frame_rows_early":   run_frame_rows_early();
             "scan_pause":         run_scan_pause();
             default:       fail($sformatf("unknown test %s", test_name));
         endcase
