@@ -200,6 +200,16 @@ Area is the core area; utilization counts cells and macros over the core.
      - 0
      - as SO4 and SO5
      - 5e20f8d
+   * - `SO6 <so6_clean_signoff_m3.rst>`_
+     - both (clean run, M3 bench)
+     - sign-off, SIGNOFF PASS at both levels
+     - +0.430, +1.318
+     - 0
+     - +0.077, +0.052
+     - 0
+     - 0
+     - as SO4 and SO5
+     - a367b9d
 
 Verification runs: `M1 <m1_mutants.rst>`_ and `M2 <m2_mutants.rst>`_
 (mutants and coverage at both levels), `G1 <g1_netlist_workload.rst>`_ (the
@@ -213,7 +223,9 @@ runs on the final outlines, `SO3 <so3_clean_signoff_failed.rst>`_ (stopped at
 the partition) and `SO4 and SO5 <so4_clean_signoff.rst>`_. The recorded
 figures are in ``signoff.csv``, which the sign-off command writes with
 ``--record``. The release runs of release 1.0, on the layouts of SO4 and SO5,
-are `R1 <r1_release.rst>`_.
+are `R1 <r1_release.rst>`_. After the release, `SO6 <so6_clean_signoff_m3.rst>`_
+rebuilt both levels from an empty build folder with the bench of M3 and gave
+the same figures.
 
 Pictures: ``mvu_stripe_placed.png`` (P4) and ``mvu_top_placed.png`` (T1), made
 by ``scripts/picture.py`` from the placed DEFs, and ``mvu_stripe_routed.png``

@@ -54,7 +54,8 @@ partition coverage               99.83%, 99.35%                   99.83%, 99.35%
 The new run reaches no line or branch that the others miss, and kills no
 survivor. At the top the sign-off command notes that the runs took 40 s in
 all, and that over 40 s makes the gate-level and mutant runs slow. The gate-level
-runs of the sign-off command were not run with the new bench.
+runs and the other checks of the sign-off command were not part of this run;
+run SO6 later made them with this bench, and all passed.
 
 The bad input ``tests/cases/frame_rows_early_bad.patch`` makes every stripe
 keep block rows below 135 whatever ``FRAME_ROWS`` holds. In the simulator the
