@@ -349,8 +349,14 @@ What was not checked
 --------------------
 
 - The kit's extra DRC rules were left out at both levels, as a release does
-  above 10,000 cells (runs SO4, SO5 and R1); they last ran and passed at the
-  top on its first outline (run SO2). Density was checked at neither level.
+  above 10,000 cells (runs SO4, SO5 and R1). A later run on the same layouts
+  (run X1) checked them and gave no marker at either level.
+- The block is handed over without metal or active fill. Its density is under
+  the kit's minimums on Activ, Metal1 to Metal5, TopMetal1 and TopMetal2
+  (global Metal2 13.59% in the partition and 12.32% at the top, against 35%;
+  run X1), and over no maximum. The chip's fill must bring every one of these
+  layers over the block to the kit's minimums. The sign-off timing includes
+  no fill capacitance.
 - The project's own checks after the top's sign-off (flat timing, the
   withdrawn-shape scan, scan shift through the 19 chains and the four-state
   reset simulation) ran in the clean run at commit c8f587a and passed there;

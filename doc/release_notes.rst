@@ -77,7 +77,10 @@ requirements. Left unchecked or weak:
 - The kit's extra DRC rules were left out at both levels, as a release does
   above 10,000 cells (the top has 105,984 cells with its partitions). They last
   ran, and passed, at the top on its first outline (run SO2). Density was
-  checked at neither level.
+  checked at neither level. A run after the release on the same layouts
+  (run X1) found no marker of the extra rules at either level, and every
+  layer but GatPoly under the kit's minimum density, since the block carries
+  no fill.
 - The top's sign-off timing, IR drop and power rest on the partition's
   Liberty views and abstract, and are estimates. Flat timing across both
   netlists and both SPEF files is the project's own run, and passed in both

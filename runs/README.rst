@@ -210,6 +210,16 @@ Area is the core area; utilization counts cells and macros over the core.
      - 0
      - as SO4 and SO5
      - a367b9d
+   * - `X1 <x1_extra_rules_density.rst>`_
+     - both
+     - the kit's extra and density rules on SO6's layouts
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0 outside density; density under the minimum
+     - as SO4 and SO5
+     - a367b9d
 
 Verification runs: `M1 <m1_mutants.rst>`_ and `M2 <m2_mutants.rst>`_
 (mutants and coverage at both levels), `G1 <g1_netlist_workload.rst>`_ (the
