@@ -55,7 +55,11 @@ lanes carry row t (t < R) and the frame n lanes row t - 8 (t >= 8); other
 lanes are ignored. ``tuser`` is on the first beat of line period 0. A line
 period whose ``tlast`` is missing at beat 959, or present at another beat,
 sets every stripe's ``stat_flags[2]``. Line periods are counted by beats, not
-by ``tlast``.
+by ``tlast``. A frame is complete when its last beat (beat 959 of line period
+R + 7) has transferred. A ``tuser`` that comes before that cuts the frame
+short, and beats after it that come before the next ``tuser`` make the frame
+run long; both set ``stat_flags[2]`` and are described under Frames cut short
+or running long.
 
 Block vectors. A vector frame is 240 x (R / 8) beats in raster order, one
 block per beat. It must start after its luma frame's ``tuser`` and before that
@@ -64,7 +68,9 @@ rows that use them (block row b is first used by output row 8b - 4). A vector
 frame that starts when no luma frame is waiting for vectors is discarded and
 sets ``TOP_FLAGS[2]``. A ``tlast`` missing at column 239, or present at
 another column, sets every stripe's ``stat_flags[3]``. Beats past the frame's
-last block row are dropped.
+last block row are dropped. A luma ``tuser`` ends the vector frame being
+accepted: its beats that transfer in the cycle of that ``tuser`` or later are
+dropped (see Frames cut short or running long).
 
 Vectors out. Output row y of a frame begins with the beat that transfers
 exactly 9,600 cycles after the transfer of the first beat of frame n+1 row y,
@@ -88,8 +94,9 @@ register and is high in cycle c+1 in either of two cases:
 * every stripe's ``bvec_ready`` is high in cycle c;
 * no vector frame is being accepted in cycle c, and no ``tuser`` beat
   transfers in cycle c. A vector frame is being accepted in cycle c when the
-  latest ``tuser`` beat that transferred before cycle c started a frame that
-  was accepted.
+  latest vector ``tuser`` beat that transferred before cycle c started a
+  frame that was accepted, and no luma ``tuser`` transferred after the cycle
+  of that beat and before cycle c.
 
 So a discarded vector frame drains at full rate, and the first beat of a
 vector frame can transfer while a stripe's ready is low. The source's
@@ -128,9 +135,19 @@ slots of older vector frames         S of output row 0 of a frame, for every
 released                             slot held by another vector frame than
                                      that frame's own
 slots of the frame released          S+960 of output row R-1
+slots of older luma frames' vector   every cycle d in which no row of an older
+frames released                      luma frame is still to start or in
+                                     progress
 ==================================== ==========================================
 
-A slot released in cycle d is free from cycle d+1.
+A slot released in cycle d is free from cycle d+1. Each vector frame belongs
+to the luma frame that it was paired with. In the last row of the table, the
+newest luma frame in cycle d is the one whose ``tuser`` was the latest to
+transfer in cycle d-4 or earlier, an older luma frame is any frame that
+started before it, and a row is in progress from cycle S-1 to S+967. Where
+every frame is complete and has its vector frame, the earlier rows of the
+table have released those slots by then, so this row acts only after a frame
+cut short or a luma frame without vectors.
 
 For example, take a 1,080-row frame after a core reset whose vector frame
 starts in the cycle after the luma ``tuser`` and whose source always has the
@@ -142,6 +159,71 @@ ten entries, so ``s_bvec_tready`` is low from 735 cycles after the luma
 an entry at the end of S+4 to S+7 and S+10, has nine entries in S+11, and
 ``s_bvec_tready`` is high again in S+12, 21,103 cycles after the luma
 ``tuser``.
+
+Frames cut short or running long
+--------------------------------
+
+Here T is the cycle in which a luma ``tuser`` transfers, A the frame that it
+ends and B the frame that it starts. R is ``FRAME_ROWS`` as the stripes
+apply it. The block recovers by itself at B's ``tuser``, with no core reset
+and no port held back: ``s_luma_tready`` stays high throughout.
+
+A frame cut short. When B's ``tuser`` transfers before A is complete, at any
+line period of A (the first eight, mid-frame or the last), then:
+
+* Output rows of A whose S would lie after T+4 are dropped: none of their
+  beats is sent, and A's output frame ends without its last rows (its last
+  row has ``tlast`` as every row does). Rows of A whose S is T+4 or earlier
+  are sent in full, as are all rows of the frames before A. Their vectors are
+  the model's, with one exception: when B's ``tuser`` transfers after 927 or
+  more beats of A's line period t (t >= 9), row t-9 has started while the
+  beats of line period t from the ``tuser`` on, which its window reads in
+  stripe 3, never arrive, so the vectors of stripe 3's lane in that row are
+  not specified, and that stripe's ``stat_flags[0]`` may be set.
+* The line store is not cleared. B's line periods are written into the next
+  line slots, as after a complete frame, and A's words are not read again
+  once its last row that was sent has finished.
+* A's vector frame, whether not started, partly received or complete, ends at
+  T: its beats that transfer in cycle T or later are dropped, and the next
+  vector frame to start is paired with B. The block rows of it that the stripes kept stay in
+  their field slots while a row of A or of an earlier frame is still to start
+  or in progress, and are then released (last row of the table under
+  Block-vector ready), so B's vector frame can fill the slots long before
+  B's first output row. Until then ``s_bvec_tready`` follows the queue as
+  always, and may be low for up to about 1,000 cycles after T.
+* The histograms drop the counts of A's rows that were sent when B's first
+  output beat is counted. No snapshot is taken of A, and a snapshot that is
+  held stays as it is.
+* Every stripe sets ``stat_flags[2]``.
+* B then runs as after a complete frame: each of its output rows starts
+  exactly 9,600 cycles after its first luma beat, its vectors are the
+  model's, and its snapshot is taken at its last row, provided that B itself
+  is complete and its vector frame conforms.
+
+A frame running long. Luma beats that transfer after A is complete and
+before the next ``tuser`` are dropped and set every stripe's
+``stat_flags[2]``. The next ``tuser`` starts a frame as after any complete
+frame.
+
+A vector frame cut short. A vector frame whose ``tuser`` transfers while the
+vector frame before it is still being accepted is discarded with
+``TOP_FLAGS[2]``, since A already has its vector frame. A vector frame cut
+short by the next luma ``tuser`` ends there, as above. Either way, the block
+rows that never came are missing from A's output rows that need them: those
+rows set ``stat_flags[1]`` and read field words that are not specified, as
+under Where requests meet. The next luma frame's vector frame is paired with
+it as usual.
+
+A luma frame whose vector frame never comes. Its output rows are sent on
+time, read field words that are not specified, and set ``stat_flags[1]``
+from its row 0 on. The stripes number each vector frame by the luma frame it
+belongs to, so the next luma frame's vector frame is paired with that frame,
+and it runs exactly.
+
+The stripes tell luma frames apart by a count of two bits. Four luma
+``tuser`` beats within the ten line periods in which the rows of an older
+frame still run can make that frame's slots look like the newest frame's;
+what follows is then not specified until the next complete frame.
 
 Register ring
 -------------
@@ -228,7 +310,9 @@ the core reads as set two to three ring cycles later.
 
 Stripe flags (``stat_flags``): 0 luma underrun (a read reached a word not yet
 written), 1 vector underrun (an output row started before its block rows were
-complete), 2 luma line length error, 3 vector row length error.
+complete), 2 luma length error (a line period of the wrong length, a frame cut
+short by the next ``tuser`` or a beat after a complete frame), 3 vector row
+length error.
 
 Where requests meet
 -------------------
@@ -285,6 +369,27 @@ core reset during a snapshot read                     ``SNAP_VALID`` falls; firm
                                                       confirming read and discards the values
 luma ``tuser`` and vector ``tuser`` in one cycle      the luma frame is marked first, so the vector
                                                       frame is accepted
+luma ``tuser`` before the frame is complete           the frame is cut short: its rows whose S would lie
+                                                      after T+4 are dropped, its vector frame ends, its
+                                                      histogram counts are dropped and ``stat_flags[2]``
+                                                      is set; the new frame runs exactly (Frames cut short
+                                                      or running long)
+luma beats after a complete frame, before ``tuser``   dropped, ``stat_flags[2]``
+luma ``tuser`` while a vector frame is accepted       the vector frame ends; its later beats, and a vector
+                                                      beat without ``tuser`` in that cycle, are dropped
+vector ``tuser`` while a vector frame is accepted     the new vector frame is discarded (``TOP_FLAGS[2]``);
+                                                      rows that need the missing block rows set
+                                                      ``stat_flags[1]``
+luma frame whose vector frame never comes             its rows read field words that are not specified and
+                                                      set ``stat_flags[1]``; the next frame's vector frame
+                                                      pairs with it as usual
+ring reset while a confirmed commit waits for the     the request falls, so the core drops the waiting set
+next frame                                            and keeps the set in force; the ring's automatic
+                                                      commit of its reset values is then applied at line
+                                                      period 4 of the next frame that starts after the core
+                                                      sees it, and with ``FRAME_ROWS`` at 1,080 a source
+                                                      of shorter frames cuts each frame short until
+                                                      firmware's ``COMMIT`` of its own set is applied
 a flag set and cleared by a commit in one cycle       the flag stays set
 ===================================================== =====================================================
 

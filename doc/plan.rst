@@ -280,7 +280,25 @@ starts while one is waiting is accepted and clears the mark. A vector frame
 that starts while no luma frame waits is discarded whole (its beats are
 accepted and dropped) and sets the sticky flag ``TOP_FLAGS[2]``. So after a
 core reset in mid-frame, a vector frame whose luma frame was lost is dropped
-and the next pair lines up.
+and the next pair lines up. A luma ``tuser`` also ends the vector frame being
+accepted, since its luma frame is over, and the rest of it is dropped.
+
+Frames cut short. A frame reader that stops in mid-frame or switches input
+sends the next ``tuser`` early, and the block must recover at that frame
+without a core reset. Each stripe counts luma frames in two bits and numbers
+each vector frame with the luma frame it belongs to, the newest when it
+starts, so a luma frame without vectors leaves no offset between the two
+streams. A ``tuser`` that arrives before the frame's R + 8 line periods are
+complete cuts the frame short. The stripe then removes that frame's rows that
+have not started from the schedule (the newest entries, as many as the frame
+has pushed), so nothing of the old frame is read after its last started row.
+The schedule also counts the rows of older frames still to start, and once
+none is left and the row in progress is not one of them, the field releases
+every slot held by an older frame's vector frame. The next vector frame can
+then fill the field at once, long before its frame's first output row. The
+top's histograms restart at every output frame's first beat, which drops the
+counts of a frame cut short. The stripes flag the cut, and luma beats after a
+complete frame, as a luma length error (``stat_flags[2]``).
 
 Configuration
 -------------
