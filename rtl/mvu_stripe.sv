@@ -119,6 +119,10 @@ module mvu_stripe #(
     logic [11:0]  queue_period;
     logic [1:0]   queue_pop;
     logic         luma_length_error;
+    logic         frame_start;
+    logic         frame_cut;
+    logic [3:0]   cut_rows;
+    logic [1:0]   frame_count;
 
     mvu_stripe_luma_in u_luma (
         .clk          (clk),
@@ -138,6 +142,10 @@ module mvu_stripe #(
         .queue_entry  (queue_entry),
         .queue_period (queue_period),
         .queue_pop    (queue_pop),
+        .frame_start  (frame_start),
+        .frame_cut    (frame_cut),
+        .cut_rows     (cut_rows),
+        .frame_count  (frame_count),
         .length_error (luma_length_error)
     );
 
@@ -156,6 +164,9 @@ module mvu_stripe #(
     logic              row_release;
     logic [1:0]        release_slot;
     logic [7:0]        row_needed;
+    logic [1:0]        row_frame;
+    logic              older_waiting;
+    logic              row_older;
 
     mvu_stripe_line_schedule u_schedule (
         .clk          (clk),
@@ -166,6 +177,10 @@ module mvu_stripe #(
         .push_period  (push_period),
         .push_slot    (push_slot),
         .push_row     (push_row),
+        .frame_start  (frame_start),
+        .frame_cut    (frame_cut),
+        .cut_rows     (cut_rows),
+        .frame_count  (frame_count),
         .fire         (fire),
         .row_slot     (row_slot),
         .row_period   (row_period),
@@ -179,12 +194,16 @@ module mvu_stripe #(
         .row_last     (row_last),
         .row_release  (row_release),
         .release_slot (release_slot),
-        .row_needed   (row_needed)
+        .row_needed   (row_needed),
+        .row_frame    (row_frame),
+        .older_waiting(older_waiting),
+        .row_older    (row_older)
     );
 
     // read schedule
     logic              row_start;
     logic              frame_end;
+    logic              row_busy;
     logic              field_read;
     logic [7:0]        field_read_addr;
     logic [3:0]        vector_load;
@@ -244,6 +263,7 @@ module mvu_stripe #(
         .row_last           (row_last),
         .row_start          (row_start),
         .frame_end          (frame_end),
+        .row_busy           (row_busy),
         .field_read         (field_read),
         .field_read_addr    (field_read_addr),
         .vector_load        (vector_load),
@@ -311,6 +331,10 @@ module mvu_stripe #(
         .row_release     (row_release),
         .release_slot    (release_slot),
         .frame_end       (frame_end),
+        .luma_frame      (frame_count),
+        .luma_start      (frame_start),
+        .row_frame       (row_frame),
+        .older_live      (older_waiting || (row_older && row_busy)),
         .vector_underrun (vector_underrun),
         .length_error    (vector_length_error)
     );

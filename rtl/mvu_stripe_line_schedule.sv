@@ -2,7 +2,10 @@
 // cycle at which its first beat reached the input register, plus the fixed delay to the
 // row's start. When that cycle comes the row starts, whatever the input does by then, so
 // the output keeps its ten-line latency. The row's window rows, field slots and frame n
-// banks are derived from the head entry while it waits.
+// banks are derived from the head entry while it waits. A frame cut short by the next
+// tuser loses its rows that have not started, which are the newest entries, and the
+// schedule counts the rows of older frames still to start, so that the field can release
+// an older vector frame's slots once none of its rows is left.
 module mvu_stripe_line_schedule #(
     parameter int FIRE_DELAY = 9567
 ) (
@@ -15,6 +18,10 @@ module mvu_stripe_line_schedule #(
     input  logic [5:0]        push_period,
     input  logic [4:0]        push_slot,
     input  logic [10:0]       push_row,
+    input  logic              frame_start,
+    input  logic              frame_cut,
+    input  logic [3:0]        cut_rows,
+    input  logic [1:0]        frame_count,
 
     output logic              fire,
     output logic [4:0]        row_slot,
@@ -29,7 +36,10 @@ module mvu_stripe_line_schedule #(
     output logic              row_last,
     output logic              row_release,
     output logic [1:0]        release_slot,
-    output logic [7:0]        row_needed
+    output logic [7:0]        row_needed,
+    output logic [1:0]        row_frame,
+    output logic              older_waiting,
+    output logic              row_older
 );
 
     localparam int ENTRIES = 10;
@@ -75,13 +85,22 @@ module mvu_stripe_line_schedule #(
     logic [3:0]  tail;
     logic [3:0]  count;
 
+    // rows of a frame cut short that have not started, the newest entries
+    logic [3:0] remaining;
+    logic [3:0] drop;
+    logic [3:0] write_index;
+
+    assign remaining = count - 4'(fire);
+    assign drop = !frame_cut ? 4'd0 : (cut_rows < remaining ? cut_rows : remaining);
+    assign write_index = tail >= drop ? tail - drop : tail + 4'(ENTRIES) - drop;
+
     for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
         logic        gclk;
         logic [35:0] stored;
 
         mvu_clock_gate u_gate (
             .clk     (clk),
-            .enable  (push && tail == 4'(i)),
+            .enable  (push && write_index == 4'(i)),
             .scan_en (scan_en),
             .gclk    (gclk)
         );
@@ -100,14 +119,41 @@ module mvu_stripe_line_schedule #(
             count <= 4'd0;
         end else begin
             if (push) begin
-                tail <= tail == 4'(ENTRIES - 1) ? 4'd0 : tail + 4'd1;
+                tail <= write_index == 4'(ENTRIES - 1) ? 4'd0 : write_index + 4'd1;
+            end else begin
+                tail <= write_index;
             end
             if (fire) begin
                 head <= head == 4'(ENTRIES - 1) ? 4'd0 : head + 4'd1;
             end
-            count <= count + 4'(push) - 4'(fire);
+            count <= remaining - drop + 4'(push);
         end
     end
+
+    // Rows of frames older than the newest, still to start, and whether the row in
+    // progress is one. At a frame start every row left is older, and the row in progress
+    // too; later the oldest rows start first.
+    logic [3:0] older;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            older     <= 4'd0;
+            row_older <= 1'b0;
+        end else begin
+            if (frame_start) begin
+                older <= remaining - drop;
+            end else if (fire && older != 4'd0) begin
+                older <= older - 4'd1;
+            end
+            if (frame_start) begin
+                row_older <= 1'b1;
+            end else if (fire) begin
+                row_older <= older != 4'd0;
+            end
+        end
+    end
+
+    assign older_waiting = older != 4'd0;
 
     // head entry
     logic [5:0]  head_period;
@@ -208,6 +254,7 @@ module mvu_stripe_line_schedule #(
         row_release  <= release_next;
         release_slot <= release_slot_next;
         row_needed   <= block_high;
+        row_frame    <= frame_count;
     end
 
     // checks, off during reset

@@ -1,4 +1,7 @@
-// Line periods of the luma stream, packing of the stripe's words and the two write queues
+// Line periods of the luma stream, packing of the stripe's words and the two write queues.
+// A tuser that comes before the frame's R + 8 line periods are complete cuts the frame
+// short: the schedule drops the rows of that frame that have not started, and the frame
+// count tells the field which vector frame belongs to the newest luma frame.
 
 module mvu_stripe_luma_in (
     input  logic         clk,
@@ -21,6 +24,11 @@ module mvu_stripe_luma_in (
     output logic [151:0] queue_entry,
     output logic [11:0]  queue_period,
     input  logic [1:0]   queue_pop,
+
+    output logic         frame_start,
+    output logic         frame_cut,
+    output logic [3:0]   cut_rows,
+    output logic [1:0]   frame_count,
 
     output logic         length_error
 );
@@ -81,9 +89,25 @@ module mvu_stripe_luma_in (
         end
     end
 
-    // A period whose tlast is misplaced, or one cut short by a new frame, is a length error.
+    // Frames are counted in two bits. A frame cut short has pushed the rows of the periods
+    // that had begun, which is all the schedule can hold once it passes 14.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            frame_count <= 2'd0;
+        end else if (frame_start) begin
+            frame_count <= frame_count + 2'd1;
+        end
+    end
+
+    assign frame_start = beat_valid && beat_sof;
+    assign frame_cut = frame_start && in_frame;
+    assign cut_rows = period >= 11'd15 ? 4'd15 : 4'(period) + 4'(beat != 10'd0);
+
+    // A period whose tlast is misplaced, a frame cut short by a new frame and a beat after
+    // the frame's last period are length errors.
     assign length_error = (active && beat_eol != last_beat)
-                       || (beat_valid && beat_sof && in_frame && beat != 10'd0);
+                       || frame_cut
+                       || (beat_valid && !beat_sof && !in_frame);
 
     // Stored columns of this stripe are beats 240k-50 to 240k+289. The beat's place among
     // them counts along in a register, so that it is ready when the beat arrives.
@@ -190,10 +214,23 @@ module mvu_stripe_luma_in (
     assign row_index = current_period;
 
     // checks, off during reset
+    // A frame cut short in mid-burst can leave words of its last period queued under the
+    // new frame's period, which only the underrun check reads; the check allows that until
+    // the queue has drained. This register has no other load.
+    logic [1:0] queue_mixed;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            queue_mixed <= 2'd0;
+        end else begin
+            queue_mixed <= (queue_mixed | {2{frame_cut}}) & queue_valid;
+        end
+    end
+
     // verilator lint_off SYNCASYNCNET
     one_period: assert property (@(posedge clk) disable iff (!rst_n)
-        !(push[0] && queue_valid[0] && queue_period[5:0] != current_index)
-        && !(push[1] && queue_valid[1] && queue_period[11:6] != current_index));
+        !(push[0] && queue_valid[0] && queue_period[5:0] != current_index && !queue_mixed[0])
+        && !(push[1] && queue_valid[1] && queue_period[11:6] != current_index && !queue_mixed[1]));
     // verilator lint_on SYNCASYNCNET
 
 endmodule

@@ -23,6 +23,7 @@ module mvu_stripe_sequencer (
 
     output logic              row_start,
     output logic              frame_end,
+    output logic              row_busy,
 
     output logic              field_read,
     output logic [7:0]        field_read_addr,
@@ -184,6 +185,9 @@ module mvu_stripe_sequencer (
     end
 
     assign frame_end = fetch_active && fetch_half == LAST_HALF && fetch_cycle == 3'd0 && fetch_last;
+
+    // a row in its start window or fetch, the cycles in which it may read the field
+    assign row_busy = prefetch_active || fetch_active;
 
     // evaluation windows
     logic       eval_active;

@@ -2,7 +2,9 @@
 // in a 16-entry queue that writes the field only in cycles without a field read, and the
 // first entry of a block row waits until the output rows have released its slot. Each
 // slot remembers the vector frame that filled it, so that rows and frame ends release
-// the right slots.
+// the right slots. A vector frame takes the number of the luma frame it belongs to, the
+// newest when it starts, so that a luma frame without vectors leaves no offset behind,
+// and the slots of an older frame are released as soon as none of its rows is left.
 module mvu_stripe_vector_in (
     input  logic        clk,
     input  logic        rst_n,
@@ -26,6 +28,10 @@ module mvu_stripe_vector_in (
     input  logic        row_release,
     input  logic [1:0]  release_slot,
     input  logic        frame_end,
+    input  logic [1:0]  luma_frame,
+    input  logic        luma_start,
+    input  logic [1:0]  row_frame,
+    input  logic        older_live,
 
     output logic        vector_underrun,
     output logic        length_error
@@ -61,7 +67,7 @@ module mvu_stripe_vector_in (
     assign current_column = beat_sof ? 8'd0 : column;
     assign current_row = beat_sof ? 8'd0 : block_row;
     assign current_slot = beat_sof ? 2'd0 : row_slot;
-    assign current_frame = beat_sof ? frame + 2'd1 : frame;
+    assign current_frame = beat_sof ? luma_frame + 2'(luma_start) : frame;
     assign row_end = current_column == 8'd239;
     assign row_valid = current_row < block_rows;
 
@@ -190,7 +196,7 @@ module mvu_stripe_vector_in (
     assign pop = count != 5'd0 && !field_read && (!head_first || !head_slot_held);
 
     logic [1:0] frame_now;
-    assign frame_now = row_start && row_first ? output_frame + 2'd1 : output_frame;
+    assign frame_now = row_start && row_first ? row_frame : output_frame;
 
     for (genvar s = 0; s < 3; s++) begin : g_slot
         logic claim;
@@ -199,7 +205,8 @@ module mvu_stripe_vector_in (
         assign claim = pop && head_first && head_slot == 2'(s);
         assign free = (row_start && row_release && release_slot == 2'(s) && slot_frame[2*s +: 2] == frame_now)
                    || (row_start && row_first && slot_frame[2*s +: 2] != frame_now)
-                   || (frame_end && slot_frame[2*s +: 2] == output_frame);
+                   || (frame_end && slot_frame[2*s +: 2] == output_frame)
+                   || (!older_live && slot_frame[2*s +: 2] != luma_frame);
 
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin

@@ -2,7 +2,9 @@
 // One stage turns the gathered results into an increment per bin, the next
 // adds it into 22-bit counters. At the last beat of a frame's last row the
 // sums go to a snapshot that stays until firmware acknowledges it, or are
-// dropped with a sticky flag while the previous snapshot is still held.
+// dropped with a sticky flag while the previous snapshot is still held. The
+// counters also clear as a frame's first beat arrives, which drops the counts
+// of a frame cut short before its last row.
 
 module mvu_top_histogram (
     input  wire          clk,
@@ -115,9 +117,14 @@ module mvu_top_histogram (
         end
     end
 
+    // Results come every other cycle, so no step is pending as the first beat arrives.
+    logic count_clear;
+
+    assign count_clear = step_frame_end | gather_sof;
+
     mvu_clock_gate u_gate_count (
         .clk     (clk),
-        .enable  (step_any | step_frame_end),
+        .enable  (step_any | count_clear),
         .scan_en (scan_en),
         .gclk    (count_clk)
     );
@@ -129,7 +136,7 @@ module mvu_top_histogram (
             end
         end else begin
             for (int i = 0; i < BINS; i++) begin
-                count[i] <= step_frame_end ? '0 : sum[i];
+                count[i] <= count_clear ? '0 : sum[i];
             end
         end
     end
@@ -189,5 +196,10 @@ module mvu_top_histogram (
             end
         end
     end
+
+    // checks, off during reset
+    // verilator lint_off SYNCASYNCNET
+    no_step_at_start: assert property (@(posedge clk) disable iff (!rst_n) !(gather_sof && step_any));
+    // verilator lint_on SYNCASYNCNET
 
 endmodule

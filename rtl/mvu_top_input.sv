@@ -2,7 +2,8 @@
 // After a core reset we drop luma beats until the next tuser, then count the
 // frame's beats to mark its start and line period 4. A vector frame is paired
 // with a waiting luma frame, and one that finds none is accepted at the port
-// and dropped here with a sticky flag.
+// and dropped here with a sticky flag. A luma tuser ends the vector frame
+// being accepted, whose later beats are dropped, since its luma frame is over.
 
 module mvu_top_input (
     input  wire         clk,
@@ -120,7 +121,7 @@ module mvu_top_input (
 
     assign vector_start   = bvec_in_valid & bvec_in_user;
     assign waiting_now    = luma_waiting | luma_start;
-    assign accepting_next = vector_start ? waiting_now : bvec_accepting;
+    assign accepting_next = vector_start ? waiting_now : bvec_accepting & ~luma_start;
     assign bvec_forward   = bvec_in_valid & accepting_next;
     assign vector_discard = vector_start & ~waiting_now;
 
