@@ -149,6 +149,65 @@ package mvu_ref_pkg;
         endfunction
     endclass
 
+    // frames in time
+    // Line periods are counted by beats. Output row y starts (S) a fixed delay after the
+    // first beat of line period y and is in progress from S - 1 to S + 967.
+    localparam int PERIOD_BEATS = FRAME_WIDTH / 2;
+    localparam int LAG_PERIODS = 8;
+    localparam longint ROW_START_CYCLES = 9571;
+    localparam longint ROW_BUSY_CYCLES = 967;
+    localparam longint CUT_START_MARGIN = 4;
+    localparam int CUT_LATE_BEAT = 927;
+
+    function automatic bit frame_complete(longint beats, int rows);
+        return beats >= longint'(rows + LAG_PERIODS) * PERIOD_BEATS;
+    endfunction
+
+    // A luma tuser in cycle T cuts the frame before it short, whose rows are then sent
+    // only if they start by T + 4.
+    function automatic bit row_start_kept(longint start, longint cut);
+        return start <= cut + CUT_START_MARGIN;
+    endfunction
+
+    function automatic bit row_sent_at_cut(longint row_input, longint cut);
+        return row_start_kept(row_input + ROW_START_CYCLES, cut);
+    endfunction
+
+    // rows sent of a frame whose beats ran back to back up to the cut
+    function automatic int rows_sent_at_cut(longint beats, int rows);
+        int sent = 0;
+        for (int row = 0; row < rows && longint'(row) * PERIOD_BEATS < beats; row++) begin
+            if (row_sent_at_cut(longint'(row) * PERIOD_BEATS, beats)) sent++;
+        end
+        return sent;
+    endfunction
+
+    // A cut after 927 or more beats of line period t (t >= 9) comes after row t - 9 has
+    // started, whose window in stripe 3 reads the lost end of that period. Returns that
+    // row, or -1 when every row sent is whole.
+    function automatic int row_open_at_cut(longint beats, int rows);
+        int period = int'(beats / PERIOD_BEATS);
+        int beat = int'(beats % PERIOD_BEATS);
+        if (period < 9 || beat < CUT_LATE_BEAT || period - 9 >= rows) return -1;
+        return period - 9;
+    endfunction
+
+    // block rows an output row reads, as candidate_of picks them
+    function automatic bit row_needs_block_row(int row, int block_row, int rows);
+        int last = rows / BLOCK_SIZE - 1;
+        int top = clamp(floor_div8(row - 4), 0, last);
+        int bottom = clamp(floor_div8(row - 4) + 1, 0, last);
+        return block_row == top || block_row == bottom;
+    endfunction
+
+    // first output row that reads a block row
+    function automatic int first_user_row(int block_row, int rows);
+        for (int row = 0; row < rows; row++) begin
+            if (row_needs_block_row(row, block_row, rows)) return row;
+        end
+        return rows;
+    endfunction
+
     // histogram of an output frame
     // Bins 0 to 3 count the winning candidate and bins 4 to 19 the cost bins,
     // in counters that wrap at 22 bits as the design's do.

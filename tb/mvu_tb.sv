@@ -179,12 +179,17 @@ module mvu_tb;
         int vector_gap_percent = 0;
         int vector_wrong_tlast = -1;
         bit lane_skipped[int];
+        int cut_beats = -1;
+        int extra_beats = 0;
         bit luma_started;
         bit luma_done;
         bit aborted;
         longint tuser_cycle;
+        longint last_beat_cycle;
+        longint cut_cycle = -1;
         longint luma_beats_done;
         int rows_started;
+        int rows_dropped;
         int rows_out;
 
         function new(int frame_id, int frame_rows);
@@ -194,6 +199,16 @@ module mvu_tb;
             checked_rows = frame_rows;
             model = new(frame_rows);
             vector_beats = BLOCK_COLUMNS * model.block_rows();
+        endfunction
+
+        // The source ends the frame early at cut_beats, or runs extra_beats past its end.
+        function int beats_to_send();
+            if (cut_beats >= 0) return cut_beats;
+            return periods * LINE_BEATS + extra_beats;
+        endfunction
+
+        function bit luma_complete();
+            return frame_complete(luma_beats_done, rows);
         endfunction
 
         function void set_penalty(table_t penalty);
@@ -216,7 +231,7 @@ module mvu_tb;
             if (period < rows) begin
                 next_pair = {model.next[period * FRAME_WIDTH + column + 1], model.next[period * FRAME_WIDTH + column]};
             end
-            if (period >= FRAME_N_LAG) begin
+            if (period >= FRAME_N_LAG && period - FRAME_N_LAG < rows) begin
                 int row = period - FRAME_N_LAG;
                 current_pair = {model.current[row * FRAME_WIDTH + column + 1], model.current[row * FRAME_WIDTH + column]};
             end
@@ -269,6 +284,8 @@ module mvu_tb;
         int gap_percent;
         int hold_beat = -1;
         int hold_rows;
+        bit hold_to_luma_end;
+        longint resumed_cycle;
         int start_beats;
         bit continues;
         bit started;
@@ -420,7 +437,7 @@ module mvu_tb;
             luma_transferred(luma_frame, luma_beat, cycle + 1);
             luma_beat++;
             luma_gap_taken = 1'b0;
-            if (luma_beat >= luma_frame.periods * LINE_BEATS) begin
+            if (luma_beat >= luma_frame.beats_to_send()) begin
                 luma_frame.luma_done = 1'b1;
                 luma_frame = null;
             end
@@ -429,11 +446,37 @@ module mvu_tb;
 
     // output rows expected, oldest first
     row_job expected_rows[$];
+    frame_job luma_latest;
+
+    // A tuser before the latest frame is complete cuts that frame short, and its rows
+    // that would start after the cut are never sent.
+    function automatic void cut_frame(frame_job frame, longint cut);
+        row_job kept[$];
+        longint busy = -1;
+        frame.cut_cycle = cut;
+        foreach (expected_rows[i]) begin
+            row_job row = expected_rows[i];
+            if (row.frame == frame && !row_sent_at_cut(row.input_cycle, cut)) begin
+                frame.rows_started--;
+                frame.rows_dropped++;
+                continue;
+            end
+            if (row.frame == frame) busy = row.input_cycle + ROW_START_DELAY + ROW_BUSY_CYCLES;
+            kept.push_back(row);
+        end
+        expected_rows = kept;
+        drop_row_starts(frame.id, cut, busy);
+    endfunction
 
     function automatic void luma_transferred(frame_job frame, int beat, longint when);
         int period = beat / LINE_BEATS;
         frame.luma_beats_done++;
+        frame.last_beat_cycle = when;
         if (beat == 0) begin
+            if (luma_latest != null && luma_latest != frame) begin
+                if (!luma_latest.luma_complete()) cut_frame(luma_latest, when);
+            end
+            luma_latest = frame;
             luma_synced = 1'b1;
             frame.luma_started = 1'b1;
             frame.tuser_cycle = when;
@@ -445,6 +488,7 @@ module mvu_tb;
             frame.rows_started++;
             expected_rows.push_back(row);
             row_starts.push_back('{when + ROW_START_DELAY, frame.id, period, frame.rows});
+            rows_busy_until[frame.id] = when + ROW_START_DELAY + ROW_BUSY_CYCLES;
         end
     endfunction
 
@@ -456,6 +500,12 @@ module mvu_tb;
     bit vector_gap_taken;
 
     always @(negedge clk) drive_vectors();
+
+    // The frame's last beat has transferred before the next cycle.
+    function automatic bit luma_ended(frame_job frame);
+        if (frame == null) return 1'b1;
+        return frame.luma_done && frame.last_beat_cycle < cycle + 1;
+    endfunction
 
     function automatic bit vector_may_start(vector_job job);
         return job.after == null || (job.after.luma_started && job.after.tuser_cycle <= cycle
@@ -483,7 +533,8 @@ module mvu_tb;
             s_bvec_tvalid = 1'b0;
             return;
         end
-        if (vector_beat == vector_current.hold_beat && vector_current.owner.rows_out < vector_current.hold_rows) begin
+        if (vector_beat == vector_current.hold_beat && (vector_current.owner.rows_out < vector_current.hold_rows
+                                                         || vector_current.hold_to_luma_end && !luma_ended(vector_current.owner))) begin
             s_bvec_tvalid = 1'b0;
             return;
         end
@@ -501,6 +552,7 @@ module mvu_tb;
             vector_current.started = 1'b1;
             vector_current.first_cycle = cycle + 1;
         end
+        if (vector_beat == vector_current.hold_beat) vector_current.resumed_cycle = cycle + 1;
         vector_beat++;
         vector_gap_taken = 1'b0;
         if (vector_beat >= vector_current.beats) begin
@@ -579,6 +631,14 @@ module mvu_tb;
     bit ready_predicted;
     longint ready_checked_from;
 
+    // Luma frames in the order of their tusers, the newest as the stripes see it four
+    // cycles later, and the last cycle in which each frame has a row to start or in progress.
+    frame_event_t newest_pending[$];
+    int newest_frame;
+    int start_order[int];
+    int starts_seen;
+    longint rows_busy_until[int];
+
     function automatic void clear_ready_model(longint now);
         foreach (stripe_queues[k]) stripe_queues[k] = new;
         luma_starts.delete();
@@ -590,6 +650,42 @@ module mvu_tb;
         vector_accepting = 1'b0;
         vector_position = 0;
         ready_checked_from = now + 6;
+        newest_pending.delete();
+        newest_frame = -1;
+        start_order.delete();
+        starts_seen = 0;
+        rows_busy_until.delete();
+    endfunction
+
+    function automatic void drop_row_starts(int frame, longint cut, longint busy);
+        frame_event_t kept[$];
+        foreach (row_starts[i]) begin
+            if (row_starts[i].frame != frame || row_start_kept(row_starts[i].at, cut)) kept.push_back(row_starts[i]);
+        end
+        row_starts = kept;
+        rows_busy_until[frame] = busy;
+    endfunction
+
+    function automatic bit older_than_newest(int frame);
+        if (!start_order.exists(frame) || !start_order.exists(newest_frame)) return 1'b0;
+        return start_order[frame] < start_order[newest_frame];
+    endfunction
+
+    function automatic bit older_rows_left(longint now);
+        foreach (rows_busy_until[frame]) begin
+            if (older_than_newest(frame) && rows_busy_until[frame] >= now) return 1'b1;
+        end
+        return 1'b0;
+    endfunction
+
+    function automatic void release_older_slots();
+        foreach (stripe_queues[k]) begin
+            for (int slot = 0; slot < 3; slot++) begin
+                if (stripe_queues[k].slot_frame[slot] >= 0 && older_than_newest(stripe_queues[k].slot_frame[slot])) begin
+                    stripe_queues[k].slot_frame[slot] = -1;
+                end
+            end
+        end
     endfunction
 
     function automatic bit field_read(longint now);
@@ -654,7 +750,15 @@ module mvu_tb;
         ready_predicted = stripes_ready || (!vector_accepting && !tuser_transfer);
 
         // transfers, a luma frame's tuser before a vector frame's
-        while (luma_starts.size() > 0 && luma_starts[0].at <= now) waiting_luma = luma_starts.pop_front().frame;
+        // A luma tuser ends the vector frame being accepted, from its own cycle on.
+        while (luma_starts.size() > 0 && luma_starts[0].at <= now) begin
+            frame_event_t start = luma_starts.pop_front();
+            waiting_luma = start.frame;
+            vector_accepting = 1'b0;
+            start_order[start.frame] = starts_seen;
+            starts_seen++;
+            newest_pending.push_back(start);
+        end
         if (tuser_transfer) begin
             accepted_frame = waiting_luma;
             waiting_luma = -1;
@@ -695,6 +799,10 @@ module mvu_tb;
             end
         end
         while (frame_ends.size() > 0 && frame_ends[0].at == now) release_slots(frame_ends.pop_front().frame, -1, 1'b0);
+
+        // slots of older luma frames, once none of their rows is left
+        while (newest_pending.size() > 0 && newest_pending[0].at <= now - 4) newest_frame = newest_pending.pop_front().frame;
+        if (newest_frame >= 0 && !older_rows_left(now)) release_older_slots();
     endfunction
 
     // output check
@@ -1148,6 +1256,7 @@ module mvu_tb;
         foreach (expected_rows[i]) expected_rows[i].frame.aborted = 1'b1;
         expected_rows.delete();
         luma_synced = 1'b0;
+        luma_latest = null;
         if (luma_frame != null) luma_frame.aborted = 1'b1;
         vector_current = null;
         vector_jobs.delete();
@@ -2158,6 +2267,393 @@ module mvu_tb;
         expect_flags(16'h0, 16'h0, "after a frame that follows scan");
     endtask
 
+    // frames cut short or running long
+    localparam logic [15:0] DISCARDED = 16'h0004;
+    localparam logic [15:0] LENGTH_ERRORS = 16'h4444;
+    localparam logic [15:0] VECTOR_UNDERRUNS = 16'h2222;
+    localparam logic [15:0] STRIPE3_LUMA_UNDERRUN = 16'h1000;
+
+    bit luma_ready_required = 1'b0;
+
+    always @(negedge clk) begin
+        if (luma_ready_required && s_luma_tready !== 1'b1) fail("s_luma_tready is low while the core is out of reset");
+    end
+
+    // Stripe 3's lane of a row that started before the cut took the end of its newest line
+    // is not compared.
+    function automatic void plan_cut(frame_job frame, int beats);
+        int open_row = row_open_at_cut(beats, frame.rows);
+        frame.cut_beats = beats;
+        if (open_row >= 0) frame.lane_skipped[open_row * STRIPES + STRIPES - 1] = 1'b1;
+    endfunction
+
+    task automatic expect_back_to_back(frame_job ended, frame_job next, string what);
+        while (!next.luma_started) @(posedge clk);
+        if (next.tuser_cycle != ended.last_beat_cycle + 1) begin
+            fail($sformatf("%s: the tuser of frame %0d came %0d cycles after the last beat of frame %0d, not in the next cycle",
+                           what, next.id, next.tuser_cycle - ended.last_beat_cycle, ended.id));
+        end
+    endtask
+
+    task automatic expect_cut(frame_job frame, frame_job next, string what);
+        int planned;
+        expect_back_to_back(frame, next, what);
+        planned = rows_sent_at_cut(frame.luma_beats_done, frame.rows);
+        if (frame.cut_cycle != next.tuser_cycle) fail($sformatf("%s: frame %0d was not cut short by the tuser of frame %0d", what, frame.id, next.id));
+        if (frame.rows_started != planned) begin
+            fail($sformatf("%s: %0d rows of frame %0d remain to be sent, expected %0d", what, frame.rows_started, frame.id, planned));
+        end
+    endtask
+
+    task automatic expect_flags_except(logic [15:0] top, logic [15:0] stripes, logic [15:0] open, string what);
+        expect_register(TOP_FLAGS, 16'h0007, top, {what, ", TOP_FLAGS"});
+        expect_register(STRIPE_FLAGS, ~open, stripes, {what, ", STRIPE_FLAGS"});
+    endtask
+
+    // flags set in the core read as set two to three ring cycles later
+    task automatic expect_flags_soon(logic [15:0] top, logic [15:0] stripes, string what);
+        repeat (4) @(posedge ring_clk);
+        expect_flags(top, stripes, what);
+    endtask
+
+    // Firmware commits the set in force again, with a flag clear, for line period 4 of the next frame.
+    task automatic clear_flags_next_frame(frame_job next_frame, string what);
+        reg_write(CONTROL, COMMIT | CLEAR_FLAGS, DONE);
+        if (next_frame.luma_started) fail($sformatf("%s: the commit was made after frame %0d started", what, next_frame.id));
+    endtask
+
+    // The snapshot of a frame whose vectors are not specified is released unread.
+    task automatic release_snapshot(frame_job frame);
+        wait_status(SNAP_VALID, SNAP_VALID, 400.0, $sformatf("snapshot of frame %0d", frame.id));
+        acknowledge_snapshot();
+    endtask
+
+    // A 16-row frame of the source while the stripes count 1,080 rows, so the next tuser
+    // cuts it short. Its rows 12 on also read block row 2, which never comes.
+    function automatic frame_job reset_values_source_frame(frame_job earlier);
+        frame_job frame = new(frames_made, 1080);
+        frames_made++;
+        fill_motion(frame, earlier, 16);
+        frame.periods = 16 + FRAME_N_LAG;
+        frame.checked_rows = first_user_row(2, 1080);
+        frame.vector_beats = 2 * BLOCK_COLUMNS;
+        frame.evaluate();
+        return frame;
+    endfunction
+
+    // Configuration writes during the automatic commit after a ring reset are accepted,
+    // and firmware's COMMIT is refused until that commit has been acknowledged.
+    task automatic write_set_while_automatic(int rows, table_t penalty, string what);
+        expect_register(FRAME_ROWS, 16'hffff, 16'd1080, {"FRAME_ROWS after a ring reset ", what});
+        expect_register(STATUS, PENDING, PENDING, {"STATUS after a ring reset ", what});
+        foreach (penalty[i]) reg_write(PENALTY_BASE + 8'(i), 16'(penalty[i]), DONE);
+        reg_write(FRAME_ROWS, 16'(rows), DONE);
+        reg_write(CONTROL, COMMIT, REFUSED);
+    endtask
+
+    // DR-15: frames cut short by the next tuser in line period 2, at beat 927 of line period
+    // 12, where row 3 starts exactly at T + 4 and is sent, and at beat 926 of the last line
+    // period, where row 14 would start at T + 5 and is dropped. Each tuser comes in the cycle
+    // after the last beat sent. At the first cut the vector frame waits at block row 1, whose
+    // beats then arrive from the cycle of the tuser on. A clearing commit applied at line
+    // period 4 of each frame after a cut shows that every cut sets stat_flags[2]. The first
+    // frame's snapshot is held through two cuts, and the whole frame after the cuts must run
+    // exact with a snapshot of its own counts.
+    task automatic run_frame_cut();
+        frame_job frames[5];
+        vector_job partial;
+        table_t penalty = ordinary_penalty();
+
+        bring_up(16, penalty);
+        luma_ready_required = 1'b1;
+        frames[0] = frame_under(16, penalty, null);
+        for (int i = 1; i < 5; i++) frames[i] = frame_under(16, penalty, frames[i - 1]);
+        plan_cut(frames[1], 2 * LINE_BEATS + 300);
+        plan_cut(frames[2], 12 * LINE_BEATS + CUT_LATE_BEAT);
+        plan_cut(frames[3], 23 * LINE_BEATS + CUT_LATE_BEAT - 1);
+        send(frames[0]);
+        luma_jobs.push_back(frames[1]);
+        partial = vectors_of(frames[1]);
+        partial.hold_beat = BLOCK_COLUMNS;
+        partial.hold_to_luma_end = 1'b1;
+        vector_jobs.push_back(partial);
+        for (int i = 2; i < 5; i++) send(frames[i]);
+
+        // cut in line period 2
+        while (!frames[1].luma_started) @(posedge clk);
+        clear_flags_next_frame(frames[2], "clearing commit before the cut in line period 2");
+        expect_cut(frames[1], frames[2], "cut in line period 2");
+        if (partial.resumed_cycle != frames[2].tuser_cycle) begin
+            fail($sformatf("block row 1 of the vector frame cut in line period 2 resumed %0d cycles after the tuser",
+                           partial.resumed_cycle - frames[2].tuser_cycle));
+        end
+        expect_flags_soon(16'h0, LENGTH_ERRORS, "after the cut in line period 2");
+        wait_applied(frames[2], "clearing commit after the cut in line period 2");
+        expect_flags(16'h0, 16'h0, "after the clearing commit that follows the cut in line period 2");
+
+        // cut late in line period 12
+        clear_flags_next_frame(frames[3], "clearing commit before the cut in line period 12");
+        expect_cut(frames[2], frames[3], "cut in line period 12");
+        repeat (4) @(posedge ring_clk);
+        expect_flags_except(16'h0, LENGTH_ERRORS, STRIPE3_LUMA_UNDERRUN, "after the cut in line period 12");
+
+        // snapshot held through both cuts
+        wait_outputs(frames[2]);
+        check_snapshot_held(frames[0]);
+        acknowledge_snapshot();
+        wait_applied(frames[3], "clearing commit after the cut in line period 12");
+        expect_flags(16'h0, 16'h0, "after the clearing commit that follows the cut in line period 12");
+
+        // cut in the last line period
+        clear_flags_next_frame(frames[4], "clearing commit before the cut in the last line period");
+        expect_cut(frames[3], frames[4], "cut in the last line period");
+        expect_flags_soon(16'h0, LENGTH_ERRORS, "after the cut in the last line period");
+        wait_outputs(frames[3]);
+        expect_register(STATUS, SNAP_VALID, 16'h0, "STATUS once the rows of a frame cut short have left");
+        wait_applied(frames[4], "clearing commit after the cut in the last line period");
+        expect_flags(16'h0, 16'h0, "after the clearing commit that follows the cut in the last line period");
+
+        wait_outputs(frames[4]);
+        check_snapshot(frames[4]);
+        wait_idle();
+        expect_flags(16'h0, 16'h0, "after a whole frame that follows the cuts");
+    endtask
+
+    // DR-15: a frame running long by 300 beats, part of a line, and the next by a whole
+    // line period with its tlast, each followed at once by the next tuser. The beats must
+    // be dropped with stat_flags[2], which a clearing commit resets at line period 4 of the
+    // next frame, and every frame must run exact with a snapshot of its own counts.
+    task automatic run_frame_long();
+        frame_job frames[3];
+        table_t penalty = ordinary_penalty();
+
+        bring_up(16, penalty);
+        luma_ready_required = 1'b1;
+        frames[0] = frame_under(16, penalty, null);
+        frames[1] = frame_under(16, penalty, frames[0]);
+        frames[2] = frame_under(16, penalty, frames[1]);
+        frames[0].extra_beats = 300;
+        frames[1].extra_beats = LINE_BEATS;
+        foreach (frames[i]) send(frames[i]);
+
+        for (int i = 0; i < 2; i++) begin
+            string what;
+            what = $sformatf("frame %0d running %0d beats long", frames[i].id, frames[i].extra_beats);
+            wait_period(frames[i], 5);
+            expect_flags(16'h0, 16'h0, {what, ", before its end"});
+            clear_flags_next_frame(frames[i + 1], what);
+            expect_back_to_back(frames[i], frames[i + 1], what);
+            if (frames[i].luma_beats_done != longint'(frames[i].beats_to_send())) fail($sformatf("%s: not every beat was sent", what));
+            expect_flags_soon(16'h0, LENGTH_ERRORS, {what, ", after the beats past its end"});
+            wait_outputs(frames[i]);
+            check_snapshot(frames[i]);
+            wait_applied(frames[i + 1], {"clearing commit after the ", what});
+            expect_flags(16'h0, 16'h0, {"after the clearing commit that follows the ", what});
+        end
+
+        wait_outputs(frames[2]);
+        check_snapshot(frames[2]);
+        wait_idle();
+        expect_flags(16'h0, 16'h0, "after a whole frame that follows the frames running long");
+    endtask
+
+    // DR-16: a vector frame cut short after block row 0 by a vector tuser, whose frame is
+    // discarded; a vector frame held at block row 1 until the next luma tuser, so that its
+    // later beats arrive from the cycle of that tuser on and are dropped; and a luma frame
+    // whose vector frame never comes. Rows that read a missing block row are not compared.
+    // A clearing commit at line period 4 of each frame shows the flags of each case alone,
+    // and the last frame must pair with its own vector frame and run exact.
+    task automatic run_vector_cut();
+        frame_job frames[4];
+        vector_job cut;
+        vector_job restarted;
+        vector_job held;
+        table_t penalty = ordinary_penalty();
+        int first_stale_row = first_user_row(1, 16);
+
+        bring_up(16, penalty);
+        luma_ready_required = 1'b1;
+        frames[0] = frame_under(16, penalty, null);
+        for (int i = 1; i < 4; i++) frames[i] = frame_under(16, penalty, frames[i - 1]);
+        frames[0].checked_rows = first_stale_row;
+        frames[1].checked_rows = first_stale_row;
+        frames[2].checked_rows = 0;
+        foreach (frames[i]) luma_jobs.push_back(frames[i]);
+        cut = vectors_of(frames[0]);
+        cut.beats = BLOCK_COLUMNS;
+        vector_jobs.push_back(cut);
+        restarted = stray_vectors(2);
+        vector_jobs.push_back(restarted);
+        held = vectors_of(frames[1]);
+        held.hold_beat = BLOCK_COLUMNS;
+        held.hold_to_luma_end = 1'b1;
+        vector_jobs.push_back(held);
+        vector_jobs.push_back(vectors_of(frames[3]));
+
+        // vector frame cut by a vector tuser
+        wait_period(frames[0], 5);
+        if (!restarted.done) fail("the vector frame sent after block row 0 was not drained at once");
+        expect_flags(DISCARDED, 16'h0, "after a vector tuser cut the vector frame short");
+        clear_flags_next_frame(frames[1], "clearing commit after the vector tuser");
+        while (frames[0].rows_out <= first_stale_row) @(posedge clk);
+        expect_flags(DISCARDED, VECTOR_UNDERRUNS, $sformatf("once row %0d started without block row 1", first_stale_row));
+        wait_outputs(frames[0]);
+        release_snapshot(frames[0]);
+
+        // vector frame cut by the next luma tuser
+        wait_applied(frames[1], "clearing commit after the vector tuser");
+        expect_flags(16'h0, 16'h0, "after the clearing commit that follows the vector tuser");
+        clear_flags_next_frame(frames[2], "clearing commit for the vector frame cut by a luma tuser");
+        while (frames[1].rows_out <= first_stale_row) @(posedge clk);
+        expect_flags(16'h0, VECTOR_UNDERRUNS, $sformatf("once row %0d started before the next luma tuser", first_stale_row));
+        expect_back_to_back(frames[1], frames[2], "vector frame cut by a luma tuser");
+        if (held.resumed_cycle != frames[2].tuser_cycle) begin
+            fail($sformatf("block row 1 of the held vector frame resumed %0d cycles after the luma tuser",
+                           held.resumed_cycle - frames[2].tuser_cycle));
+        end
+        wait_outputs(frames[1]);
+        release_snapshot(frames[1]);
+
+        // luma frame without vectors
+        wait_applied(frames[2], "clearing commit for the vector frame cut by a luma tuser");
+        expect_flags(16'h0, 16'h0, "after the late beats of a vector frame cut by a luma tuser");
+        clear_flags_next_frame(frames[3], "clearing commit for the frame without vectors");
+        while (frames[2].rows_out < 1) @(posedge clk);
+        expect_flags(16'h0, VECTOR_UNDERRUNS, "once row 0 of a frame without vectors started");
+        expect_back_to_back(frames[2], frames[3], "frame without vectors");
+        wait_outputs(frames[2]);
+        release_snapshot(frames[2]);
+
+        wait_applied(frames[3], "clearing commit for the frame after the one without vectors");
+        expect_flags(16'h0, 16'h0, "with the frame after the one without vectors in line period 4");
+        wait_outputs(frames[3]);
+        check_snapshot(frames[3]);
+        wait_idle();
+        expect_flags(16'h0, 16'h0, "after a frame with its own vector frame");
+    endtask
+
+    // DR-17: a ring reset in mid-frame while FRAME_ROWS is 16. The stripes count 1,080 rows
+    // from line period 4 of the next frame, so the next tuser cuts each 16-row frame of the
+    // source short. Firmware writes its set while the automatic commit is pending, commits
+    // it with a flag clear one frame later, and the frame that applies it must run exact.
+    // The ready model is off, since FRAME_ROWS changes while frames run.
+    task automatic run_ring_reset();
+        frame_job frames[4];
+        vector_job raised;
+        table_t first_set = falling_penalty();
+        table_t second_set = steep_penalty();
+
+        bring_up(16, first_set);
+        luma_ready_required = 1'b1;
+        frames[0] = frame_under(16, first_set, null);
+        frames[1] = reset_values_source_frame(frames[0]);
+        frames[2] = reset_values_source_frame(frames[1]);
+        frames[3] = frame_under(16, second_set, null);
+        expect_distinct(frames[1], first_set, "the set before the ring reset");
+        expect_distinct(frames[3], reset_penalty(), "the reset values");
+        send(frames[0]);
+        luma_jobs.push_back(frames[1]);
+        raised = vectors_of(frames[1]);
+        raised.start_beats = 4 * LINE_BEATS + 1;
+        vector_jobs.push_back(raised);
+        send(frames[2]);
+        send(frames[3]);
+
+        // ring reset in mid-frame
+        wait_period(frames[0], 6);
+        @(posedge clk);
+        #1;
+        ring_reset_now(3);
+        write_set_while_automatic(16, second_set, "in mid-frame");
+        wait_applied(frames[1], "automatic commit after the ring reset");
+        wait_outputs(frames[0]);
+        check_snapshot(frames[0]);
+
+        // 16-row frames cut short
+        expect_cut(frames[1], frames[2], "first frame under the reset values");
+        wait_outputs(frames[1]);
+        expect_flags_soon(16'h0, LENGTH_ERRORS | VECTOR_UNDERRUNS, "after the first frame under the reset values");
+        expect_register(STATUS, SNAP_VALID, 16'h0, "STATUS once the rows of the first frame under the reset values have left");
+        wait_period(frames[2], 5);
+        reg_write(CONTROL, COMMIT | CLEAR_FLAGS, DONE);
+        expect_cut(frames[2], frames[3], "second frame under the reset values");
+        wait_outputs(frames[2]);
+        expect_register(STATUS, SNAP_VALID | PENDING, PENDING, "STATUS once the rows of the second frame under the reset values have left");
+
+        // firmware's set
+        wait_applied(frames[3], "firmware's commit after the ring reset");
+        expect_flags(16'h0, 16'h0, "after firmware's clearing commit");
+        wait_outputs(frames[3]);
+        check_snapshot(frames[3]);
+        wait_idle();
+        expect_flags(16'h0, 16'h0, "after the frame under firmware's set");
+    endtask
+
+    // DR-17: a ring reset in line period 1 of the frame for which a confirmed commit waits.
+    // That frame must run whole and exact under the set before the commit. The reset values
+    // follow at line period 4 of the frame after it, which the stripes then count as 1,080
+    // rows, so the next tuser cuts it short, and firmware's next set applies one frame later.
+    // The ready model is off, since FRAME_ROWS changes while frames run.
+    task automatic run_ring_commit();
+        frame_job frames[4];
+        vector_job raised;
+        table_t first_set = falling_penalty();
+        table_t dropped_set = steep_penalty();
+        table_t last_set = steep_penalty();
+
+        bring_up(16, first_set);
+        luma_ready_required = 1'b1;
+        frames[0] = frame_under(16, first_set, null);
+        frames[1] = frame_under(16, first_set, frames[0]);
+        frames[2] = reset_values_source_frame(frames[1]);
+        frames[3] = frame_under(16, last_set, null);
+        expect_distinct(frames[1], dropped_set, "the set dropped by the ring reset");
+        expect_distinct(frames[1], reset_penalty(), "the reset values");
+        expect_distinct(frames[2], first_set, "the set before the ring reset");
+        expect_distinct(frames[3], reset_penalty(), "the reset values");
+        send(frames[0]);
+        send(frames[1]);
+        luma_jobs.push_back(frames[2]);
+        raised = vectors_of(frames[2]);
+        raised.start_beats = 4 * LINE_BEATS + 1;
+        vector_jobs.push_back(raised);
+        send(frames[3]);
+
+        // commit confirmed for the next frame
+        wait_period(frames[0], 6);
+        request_commit(16, dropped_set, frames[1], "commit left waiting");
+
+        // ring reset while it waits
+        wait_period(frames[1], 1);
+        repeat (300) @(posedge clk);
+        #1;
+        ring_reset_now(3);
+        if (frames[1].luma_beats_done >= 4 * longint'(LINE_BEATS)) fail("the ring reset ended after line period 4 of the frame the commit waited for");
+        write_set_while_automatic(16, last_set, "while a commit waits");
+        wait_outputs(frames[0]);
+        check_snapshot(frames[0]);
+        wait_period(frames[1], 5);
+        expect_register(STATUS, PENDING, PENDING, "STATUS after line period 4 of the frame under the old set");
+        wait_outputs(frames[1]);
+        check_snapshot(frames[1]);
+
+        // reset values from line period 4 of the frame after
+        wait_applied(frames[2], "automatic commit after the ring reset");
+        reg_write(CONTROL, COMMIT | CLEAR_FLAGS, DONE);
+        expect_cut(frames[2], frames[3], "frame under the reset values");
+        wait_outputs(frames[2]);
+        expect_flags_soon(16'h0, LENGTH_ERRORS | VECTOR_UNDERRUNS, "after the frame under the reset values");
+        expect_register(STATUS, SNAP_VALID | PENDING, PENDING, "STATUS once the rows of the frame under the reset values have left");
+
+        // firmware's set
+        wait_applied(frames[3], "firmware's commit after the ring reset");
+        expect_flags(16'h0, 16'h0, "after firmware's clearing commit");
+        wait_outputs(frames[3]);
+        check_snapshot(frames[3]);
+        wait_idle();
+        expect_flags(16'h0, 16'h0, "after the frame under firmware's set");
+    endtask
+
     // watchdog
     initial begin
         int limit_us = 1500;
@@ -2171,7 +2667,8 @@ module mvu_tb;
         void'($value$plusargs("test=%s", test_name));
         verbose = $test$plusargs("verbose");
         clear_ready_model(0);
-        ready_model_on = test_name inside {"workload", "dr1_banks", "dr2_vectors", "dr4_gap", "edges", "ring", "scan_pause"};
+        ready_model_on = test_name inside {"workload", "dr1_banks", "dr2_vectors", "dr4_gap", "edges", "ring", "scan_pause",
+                                           "dr15_frame_cut", "dr15_frame_long", "dr16_vector_cut"};
         case (test_name)
             "workload":    run_workload();
             "dr1_banks":   run_banks();
@@ -2185,6 +2682,11 @@ module mvu_tb;
             "frame_rows":         run_frame_rows();
             "frame_rows_early":   run_frame_rows_early();
             "scan_pause":         run_scan_pause();
+            "dr15_frame_cut":     run_frame_cut();
+            "dr15_frame_long":    run_frame_long();
+            "dr16_vector_cut":    run_vector_cut();
+            "dr17_ring_reset":    run_ring_reset();
+            "dr17_ring_commit":   run_ring_commit();
             default:       fail($sformatf("unknown test %s", test_name));
         endcase
         if (expected_rows.size() != 0) fail($sformatf("%0d output rows never left", expected_rows.size()));
