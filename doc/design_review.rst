@@ -6,8 +6,10 @@ and who worked concrete cases through it. Each finding below has a failing
 case, a fix in the plan and a test or run that covers it. Findings DR-1 to
 DR-10 come from the review of the first architecture, DR-11 and DR-12 from a
 second review of the plan, and DR-13 and DR-14 from a review of the
-configuration path. Bench runs are named by their plusargs (the bench
-is tb/mvu_tb.sv).
+configuration path. DR-15 to DR-18 come from working frames cut short, and
+the other streams' cases around them, through the same way after run M2 had
+found the first. Bench runs are named by their plusargs (the bench is
+tb/mvu_tb.sv).
 
 .. list-table::
    :header-rows: 1
@@ -157,3 +159,48 @@ is tb/mvu_tb.sv).
        firmware's own ``COMMIT``.
      - ``+test=dr14_half_set`` (half a table before the core reset, the rest
        during its automatic commit, the old table until firmware commits)
+   * - DR-15
+     - A frame cut short by the next ``tuser`` (a ring reset's 1,080 rows
+       against a source of 16-row frames, or a frame reader that stops in
+       mid-frame). The cut frame's last rows stayed scheduled and its vector
+       frame kept the field's slots until the next frame's row 0, so the next
+       vector frame stalled and that frame's first rows ran on the old
+       vectors.
+     - serious
+     - A ``tuser`` before the frame is complete drops the cut frame's rows
+       that have not started. Once no row of an older frame is left, its
+       vector frame's slots are released. The next frame runs exactly, and
+       ``stat_flags[2]`` tells firmware.
+     - ``+test=dr15_frame_cut`` (cuts in line period 2, in mid-frame and in
+       the last line period, then a whole frame); ``+test=dr17_ring_reset``
+       (run M2's ring reset under 16 rows, the cut frames that follow and
+       firmware's set again); ``+test=dr17_ring_commit`` (a ring reset while
+       a confirmed commit waits, as DR-13)
+   * - DR-16
+     - A luma frame whose vector frame never comes. The stripes numbered
+       vector frames by their own count, so the next vector frame took the
+       number of the frame before, every later row 0 released its own
+       frame's slots and each vector frame after was one frame out.
+     - serious
+     - Each vector frame takes the number of the luma frame it is paired
+       with.
+     - ``+test=dr16_vector_cut`` (a luma frame without vectors, then a
+       whole frame)
+   * - DR-17
+     - The histograms of a frame cut short before its last row were carried
+       into the next frame's counts and snapshot.
+     - minor
+     - The counters clear as each frame's first beat arrives.
+     - ``+test=dr15_frame_cut`` (the snapshot of the whole frame after each
+       cut)
+   * - DR-18
+     - Beats of a vector frame that come after the next luma ``tuser`` were
+       kept as the old frame's, and could take a slot that the new frame's
+       vectors needed. A frame running long, and a cut at a line period's
+       boundary, set no flag.
+     - minor
+     - A luma ``tuser`` ends the vector frame being accepted, and the rest of
+       it is dropped. Both cases set ``stat_flags[2]``.
+     - ``+test=dr16_vector_cut`` (a vector frame cut short by the next luma
+       ``tuser``); ``+test=dr15_frame_long`` (frames running long by part of
+       a line and by one line)

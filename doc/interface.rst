@@ -147,7 +147,9 @@ transfer in cycle d-4 or earlier, an older luma frame is any frame that
 started before it, and a row is in progress from cycle S-1 to S+967. Where
 every frame is complete and has its vector frame, the earlier rows of the
 table have released those slots by then, so this row acts only after a frame
-cut short or a luma frame without vectors.
+cut short or a luma frame without vectors. Where an older frame's queued
+block row takes a slot in the cycle in which this row would release it, the
+block row takes it, and the slot is released in the next such cycle.
 
 For example, take a 1,080-row frame after a core reset whose vector frame
 starts in the cycle after the luma ``tuser`` and whose source always has the
@@ -212,7 +214,8 @@ short by the next luma ``tuser`` ends there, as above. Either way, the block
 rows that never came are missing from A's output rows that need them: those
 rows set ``stat_flags[1]`` and read field words that are not specified, as
 under Where requests meet. The next luma frame's vector frame is paired with
-it as usual.
+it as usual. A vector frame cut short inside a block row sets no row length
+error, since the stripes see no further beat of it.
 
 A luma frame whose vector frame never comes. Its output rows are sent on
 time, read field words that are not specified, and set ``stat_flags[1]``
@@ -336,7 +339,8 @@ core reset with a set written but not committed       the stripes keep the last 
                                                       automatic commit after the reset sends the
                                                       committed set, never the working registers, and
                                                       the written values wait for firmware's ``COMMIT``
-commit confirmed during a frame                       applied at line period 4 of the next frame
+commit confirmed during a frame                       applied at line period 4 of the next frame, also
+                                                      when confirmed in line periods 0 to 3
 commit raising ``FRAME_ROWS``, vector frame early     the stripes judge vector beats by the old R until
                                                       the set is applied at line period 4, so block rows
                                                       at or above the old R / 8 that arrive earlier are
