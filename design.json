@@ -71,12 +71,7 @@
       "+test=dr14_half_set",
       "+test=frame_rows",
       "+test=scan_pause",
-      "+test=frame_rows_early",
-      "+test=dr15_frame_cut",
-      "+test=dr15_frame_long",
-      "+test=dr16_vector_cut",
-      "+test=dr17_ring_reset",
-      "+test=dr17_ring_commit"
+      "+test=frame_rows_early"
     ]
   },
   "spec": "doc/plan.rst",

@@ -2657,7 +2657,8 @@ module mvu_tb;
     // watchdog
     initial begin
         int limit_us = 1500;
-        if ($test$plusargs("test=dr13") || $test$plusargs("test=frame_rows")) limit_us = 2500;
+        if ($test$plusargs("test=dr13") || $test$plusargs("test=frame_rows") || $test$plusargs("test=dr3")
+            || $test$plusargs("test=dr4") || $test$plusargs("test=dr14")) limit_us = 2500;
         repeat (limit_us) #1us;
         fail($sformatf("watchdog: the run did not finish in %0d us", limit_us));
         finish_run();
@@ -2667,26 +2668,35 @@ module mvu_tb;
         void'($value$plusargs("test=%s", test_name));
         verbose = $test$plusargs("verbose");
         clear_ready_model(0);
-        ready_model_on = test_name inside {"workload", "dr1_banks", "dr2_vectors", "dr4_gap", "edges", "ring", "scan_pause",
-                                           "dr15_frame_cut", "dr15_frame_long", "dr16_vector_cut"};
+        ready_model_on = test_name inside {"workload", "dr1_banks", "dr2_vectors", "dr4_gap", "edges", "ring", "scan_pause"};
+        // The sign-off command takes twelve runs at most, so the cases of DR-15 to DR-18 follow
+        // runs of the same stream or path, each from a reset of its own.
         case (test_name)
             "workload":    run_workload();
             "dr1_banks":   run_banks();
-            "dr2_vectors": run_vectors();
-            "dr3_resets":  run_resets();
-            "dr4_gap":     run_gap();
+            "dr2_vectors": begin
+                run_vectors();
+                run_vector_cut();
+            end
+            "dr3_resets":  begin
+                run_resets();
+                run_ring_commit();
+            end
+            "dr4_gap":     begin
+                run_gap();
+                run_frame_cut();
+                run_frame_long();
+            end
             "edges":       run_edges();
             "ring":        run_ring();
             "dr13_commit_states": run_commit_states();
-            "dr14_half_set":      run_half_set();
+            "dr14_half_set":      begin
+                run_half_set();
+                run_ring_reset();
+            end
             "frame_rows":         run_frame_rows();
             "frame_rows_early":   run_frame_rows_early();
             "scan_pause":         run_scan_pause();
-            "dr15_frame_cut":     run_frame_cut();
-            "dr15_frame_long":    run_frame_long();
-            "dr16_vector_cut":    run_vector_cut();
-            "dr17_ring_reset":    run_ring_reset();
-            "dr17_ring_commit":   run_ring_commit();
             default:       fail($sformatf("unknown test %s", test_name));
         endcase
         if (expected_rows.size() != 0) fail($sformatf("%0d output rows never left", expected_rows.size()));
