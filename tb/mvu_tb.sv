@@ -2417,6 +2417,7 @@ module mvu_tb;
         check_snapshot(frames[4]);
         wait_idle();
         expect_flags(16'h0, 16'h0, "after a whole frame that follows the cuts");
+        luma_ready_required = 1'b0;
     endtask
 
     // DR-15: a frame running long by 300 beats, part of a line, and the next by a whole
@@ -2455,6 +2456,7 @@ module mvu_tb;
         check_snapshot(frames[2]);
         wait_idle();
         expect_flags(16'h0, 16'h0, "after a whole frame that follows the frames running long");
+        luma_ready_required = 1'b0;
     endtask
 
     // DR-16: a vector frame cut short after block row 0 by a vector tuser, whose frame is
@@ -2530,6 +2532,7 @@ module mvu_tb;
         check_snapshot(frames[3]);
         wait_idle();
         expect_flags(16'h0, 16'h0, "after a frame with its own vector frame");
+        luma_ready_required = 1'b0;
     endtask
 
     // DR-17: a ring reset in mid-frame while FRAME_ROWS is 16. The stripes count 1,080 rows
@@ -2587,6 +2590,7 @@ module mvu_tb;
         check_snapshot(frames[3]);
         wait_idle();
         expect_flags(16'h0, 16'h0, "after the frame under firmware's set");
+        luma_ready_required = 1'b0;
     endtask
 
     // DR-17: a ring reset in line period 1 of the frame for which a confirmed commit waits.
@@ -2652,6 +2656,7 @@ module mvu_tb;
         check_snapshot(frames[3]);
         wait_idle();
         expect_flags(16'h0, 16'h0, "after the frame under firmware's set");
+        luma_ready_required = 1'b0;
     endtask
 
     // watchdog
