@@ -171,11 +171,12 @@ tb/mvu_tb.sv).
        that have not started. Once no row of an older frame is left, its
        vector frame's slots are released. The next frame runs exactly, and
        ``stat_flags[2]`` tells firmware.
-     - ``+test=dr15_frame_cut`` (cuts in line period 2, in mid-frame and in
-       the last line period, then a whole frame); ``+test=dr17_ring_reset``
-       (run M2's ring reset under 16 rows, the cut frames that follow and
-       firmware's set again); ``+test=dr17_ring_commit`` (a ring reset while
-       a confirmed commit waits, as DR-13)
+     - ``+test=dr4_gap`` (after its gap case, cuts in line period 2, in
+       mid-frame and in the last line period, then a whole frame);
+       ``+test=dr14_half_set`` (after its case, run M2's ring reset under 16
+       rows, the cut frames that follow and firmware's set again);
+       ``+test=dr3_resets`` (after its resets, a ring reset while a
+       confirmed commit waits, as DR-13)
    * - DR-16
      - A luma frame whose vector frame never comes. The stripes numbered
        vector frames by their own count, so the next vector frame took the
@@ -184,15 +185,15 @@ tb/mvu_tb.sv).
      - serious
      - Each vector frame takes the number of the luma frame it is paired
        with.
-     - ``+test=dr16_vector_cut`` (a luma frame without vectors, then a
-       whole frame)
+     - ``+test=dr2_vectors`` (after its vector cases, a luma frame without
+       vectors, then a whole frame)
    * - DR-17
      - The histograms of a frame cut short before its last row were carried
        into the next frame's counts and snapshot.
      - minor
      - The counters clear as each frame's first beat arrives.
-     - ``+test=dr15_frame_cut`` (the snapshot of the whole frame after each
-       cut)
+     - ``+test=dr4_gap`` (the snapshot held through two cuts, and that of
+       the whole frame after them)
    * - DR-18
      - Beats of a vector frame that come after the next luma ``tuser`` were
        kept as the old frame's, and could take a slot that the new frame's
@@ -201,6 +202,6 @@ tb/mvu_tb.sv).
      - minor
      - A luma ``tuser`` ends the vector frame being accepted, and the rest of
        it is dropped. Both cases set ``stat_flags[2]``.
-     - ``+test=dr16_vector_cut`` (a vector frame cut short by the next luma
-       ``tuser``); ``+test=dr15_frame_long`` (frames running long by part of
-       a line and by one line)
+     - ``+test=dr2_vectors`` (a vector frame cut short by the next luma
+       ``tuser``); ``+test=dr4_gap`` (frames running long by part of a line
+       and by one line)

@@ -24,6 +24,13 @@ estimate on the partitions' abstracts), workload power 170.1 mW for the block
 (an estimate for the same reason). Runs P5e and T3 are the layouts that the
 clean run rebuilt exactly.
 
+Release 1.1, in preparation, changes the function where frames are cut short
+(see Throughput, latency and start-up) and rebuilds both levels. Its ports,
+pins and register map are release 1.0's. The partition is 0.48 um wider
+(1,470.24 x 1,954.26 um, run SO7), since the floorplan sizes the core from
+the synthesized cells, so the top's die grows with it. These notes give
+release 1.0's figures until release 1.1 is signed off.
+
 Hand-off views
 --------------
 
@@ -336,6 +343,18 @@ After power-up the chip brings the block up in this order:
    the first ``tuser`` after a core reset are dropped. The vector frame must
    start after that ``tuser`` and before the frame's output row 0, and block
    row b must be in before output row 8b - 4 starts.
+
+The frame reader may stop in mid-frame or switch its input. A ``tuser`` that
+comes before the frame's last line period has ended cuts that frame short:
+the block drops the frame's output rows that have not started, ends its vector
+frame, drops its histogram counts, sets ``stat_flags[2]`` in every stripe
+(``STRIPE_FLAGS`` bits 2, 6, 10 and 14) and runs the next frame exactly, with
+no reset. The interpolator then sees an output frame that ends early and the
+next frame's ``tuser`` at its usual time. Luma beats after a frame's last line
+period are dropped with the same flag. A luma frame that gets no vector frame
+is output on time with unspecified vectors and ``stat_flags[1]``, and the next
+frame pairs as usual. The interface description, section Frames cut short or
+running long, gives the exact rows.
 
 A later commit is applied at line period 4 of the next luma frame, which lies
 between the previous frame's last output row and the next frame's first.

@@ -1,5 +1,5 @@
-Magdalena-MVU release 1.0
-=========================
+Magdalena-MVU release notes
+===========================
 
 Magdalena-MVU is the per-pixel motion vector upsampler of a 1080p frame-rate
 converter, delivered as one hard block, ``mvu_top``, on IHP SG13G2 at
@@ -8,6 +8,99 @@ per pixel, at one output beat (a pixel of each of the four stripes) every two
 cycles and exactly 9,600 cycles after the input row that completes it. Four
 identical partitions (``mvu_stripe``), each with four 512x64 line-store SRAMs
 and a 256x32 candidate field, sit in a row under the top's band of logic.
+
+Release 1.1
+-----------
+
+Release 1.1 is in preparation and not yet released: its clean sign-off run
+(SO7) had passed on the partition, and was still running on the top, when
+these notes were written, and its release runs have not been run. It changes
+the function: the block now recovers by itself, at the next frame start and
+without a core reset, from a luma frame cut short by the next ``tuser``, a
+frame running long, a vector frame cut short and a luma frame whose vector
+frame never comes. A frame reader that stops in mid-frame or switches input
+does this, and so does a ring reset under fewer than 1,080 rows, after which
+the reset value of ``FRAME_ROWS`` cut every frame short until firmware
+committed its own set again (run M2). On release 1.0 the next vector frame
+then stalled and its frame's first rows ran on the old vectors. The change
+moved RTL freeze to commit 550e5f0.
+
+What changed
+~~~~~~~~~~~~
+
+- The interface description defines every case, in a new section on frames
+  cut short or running long, in new rows of the table of where requests meet
+  and in a new row of the table of field-slot releases. It also gives the
+  missing row for a ring reset while a confirmed commit waits.
+- Each stripe counts luma frames, numbers each vector frame by the luma frame
+  it belongs to, drops a cut frame's rows that have not started, and releases
+  an older frame's field slots once none of its rows is left. The top ends a
+  vector frame at the next luma ``tuser`` and clears its histogram counters at
+  each frame's first beat.
+- ``stat_flags[2]`` (``STRIPE_FLAGS`` bits 2, 6, 10 and 14) is now the luma
+  length error: a line period of the wrong length, as before, and also a frame
+  cut short and beats after a complete frame. No port or register address
+  changed.
+- The partition changed, since the schedule and the field that hold the fault
+  are inside it. Both levels were laid out again on the released floorplans,
+  pins, power grids and clock structures. The partition's global route leaves
+  Metal2 a 25% reserve in place of 30%, one track more a gcell, since the new
+  netlist overflowed by one track at two channel mouths (run M4).
+- Review rows DR-15 to DR-18 give each fault with the bench run that covers
+  it. The new cases follow four of the bench's runs, since the sign-off
+  command takes twelve runs at most; each fails on release 1.0's RTL.
+
+Figures against release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Partition, from the clean runs of each release (SO4 and R1 for release 1.0,
+SO7 at commit 1d52571 for release 1.1); run SO7 has the full table:
+
+=============================== ============================ ============================
+figure                          release 1.0                  release 1.1
+=============================== ============================ ============================
+logic cells (flops)             24,788 (8,800)               24,983 (8,809)
+setup slack, worst corner       +0.430 ns                    +0.462 ns
+hold slack, worst corner        +0.077 ns                    +0.092 ns
+workload power                  40.07 mW                     41.24 mW
+static IR drop                  0.047%                       0.119%
+utilization                     52.8%                        52.9%
+wire length                     2,903,962 um                 3,068,156 um
+mutants, coverage (lines,       29 of 30, 20 of 20; 99.83%,  29 of 30, 20 of 20; 99.84%,
+branches)                       99.35%                       99.09%
+=============================== ============================ ============================
+
+The top's own logic grew from 6,832 to 6,855 cells. The top's sign-off
+figures of release 1.1 are not yet in.
+
+What is open or was not checked
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Everything listed for release 1.0 below still holds, with these changes and
+additions:
+
+- The stripes tell luma frames apart by a count of two bits. Four luma
+  ``tuser`` beats within the ten line periods in which an older frame's rows
+  still run leave what follows unspecified until the next complete frame, and
+  no run covers it.
+- When a frame is cut after 927 or more beats of a line period, stripe 3's
+  lane of the row that has just started is unspecified, and the bench leaves
+  it unchecked. A cut inside a vector frame's block row is not run.
+- The bench's runs take about 58 s together in the simulator, over the 40 s
+  that the sign-off command asks for, since the twelve-run limit put the new
+  cases behind four earlier runs. This lengthens the gate-level and mutant
+  checks.
+- The bench weaknesses of run M2 about frames cut short and the missing row
+  for a ring reset while a commit waits are closed by run M4.
+- Partition branch coverage is below release 1.0's (99.09% against 99.35%)
+  until the bench reaches the schedule's branch that keeps an earlier frame's
+  rows at a cut in line period 0 or 1 (run SO7).
+- Not yet run for release 1.1: the top's sign-off in SO7, the project's
+  checks after it, the release runs, ``make handoff`` with the withdrawn-shape
+  scan, and the layout pictures, which still show release 1.0.
+
+Release 1.0
+-----------
 
 Release 1.0 is commit 5e20f8d. Its layouts were built from an empty build
 folder by ``make signoff SIGNOFF_FLAGS=--record`` in a clean checkout of
@@ -20,7 +113,7 @@ caught and every main figure equal to the recorded one. The RTL is frozen at
 commit 3119522.
 
 Targets and results
--------------------
+~~~~~~~~~~~~~~~~~~~
 
 Timing is the worst over the modes and the slow, typical and fast corners.
 SO4, SO5 and the clean run's project checks are at commit c8f587a, R1 at
@@ -56,7 +149,7 @@ scan shift, four-state reset     pass                      19 chains; no unknown
 ================================ ========================= ============================================== ===============
 
 Hand-off views
---------------
+~~~~~~~~~~~~~~
 
 ``make handoff`` builds every view of both levels from the final layouts
 into ``build/mvu_stripe/handoff`` and ``build/mvu_top/handoff``: GDS, LEF
@@ -69,7 +162,7 @@ integration notes describe the views, the pins, clocks, resets, scan
 protocol, power connection and start-up sequence.
 
 What is open or was not checked
--------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Nothing is on a pending list, and no locked limit was found to misstate the
 requirements. Left unchecked or weak:
@@ -108,7 +201,7 @@ requirements. Left unchecked or weak:
   test patterns and fault coverage are left to the chip's test flow.
 
 Rebuilding
-----------
+~~~~~~~~~~
 
 On a machine with the installed tools that ``tools/README.rst`` names and
 the IHP SG13G2 kit under ``$PDK_ROOT``::

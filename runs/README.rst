@@ -220,12 +220,35 @@ Area is the core area; utilization counts cells and macros over the core.
      - 0 outside density; density under the minimum
      - as SO4 and SO5
      - a367b9d
+   * - `M4 <m4_frame_recovery.rst>`_
+     - both
+     - frame recovery: bench runs on both RTLs, layouts to GDS, slack and
+       electrical sign-off
+     - +0.560, +1.624 (routed, flow's figures)
+     - 0
+     - +0.095, +0.075
+     - 0
+     - 0
+     - 2,873,231, 52.9% (partition)
+     - eca94f8
+   * - `SO7 <so7_clean_signoff_11.rst>`_
+     - both (clean run, release 1.1)
+     - sign-off, SIGNOFF PASS at the partition; the top still running
+     - +0.462 (partition)
+     - 0
+     - +0.092 (partition)
+     - 0
+     - 0
+     - 2,873,231, 52.9% (partition)
+     - 1d52571
 
 Verification runs: `M1 <m1_mutants.rst>`_ and `M2 <m2_mutants.rst>`_
 (mutants and coverage at both levels), `G1 <g1_netlist_workload.rst>`_ (the
 workload on the final netlists) and, after release 1.0, `M3
 <m3_frame_rows_early.rst>`_ (the early vector frame under a raised
-``FRAME_ROWS``, and a probe of a never-written field slot).
+``FRAME_ROWS``, and a probe of a never-written field slot) and `M4
+<m4_frame_recovery.rst>`_ (the recovery from frames cut short, release 1.1's
+change, with its bench runs on both RTLs and the rebuilt layouts).
 
 Sign-off runs: `SO1 <so1_stripe_signoff.rst>`_ (the partition, SIGNOFF PASS)
 and `SO2 <so2_top_signoff.rst>`_ (the top) on the first outlines, and the clean
@@ -235,7 +258,8 @@ figures are in ``signoff.csv``, which the sign-off command writes with
 ``--record``. The release runs of release 1.0, on the layouts of SO4 and SO5,
 are `R1 <r1_release.rst>`_. After the release, `SO6 <so6_clean_signoff_m3.rst>`_
 rebuilt both levels from an empty build folder with the bench of M3 and gave
-the same figures.
+the same figures. `SO7 <so7_clean_signoff_11.rst>`_ is the clean run of release
+1.1, and wrote the partition's new figures into ``signoff.csv``.
 
 Pictures: ``mvu_stripe_placed.png`` (P4) and ``mvu_top_placed.png`` (T1), made
 by ``scripts/picture.py`` from the placed DEFs, and ``mvu_stripe_routed.png``

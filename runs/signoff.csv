@@ -1,18 +1,18 @@
 name,figure,value
 mvu_stripe,bench_cycles_per_pixel,2
 mvu_stripe,bench_latency_cycles,9600
-mvu_stripe,cell_area_um2,829037
-mvu_stripe,core_area_um2,2.80002e+06
-mvu_stripe,die_area_um2,2.87229e+06
+mvu_stripe,cell_area_um2,832695
+mvu_stripe,core_area_um2,2.80095e+06
+mvu_stripe,die_area_um2,2.87323e+06
 mvu_stripe,excepted_endpoints,0
 mvu_stripe,exceptions,4
-mvu_stripe,hold_slack_ns,0.077434
+mvu_stripe,hold_slack_ns,0.091692
 mvu_stripe,period_ns,8.474
-mvu_stripe,power_mw,40.0745
-mvu_stripe,setup_slack_ns,0.429595
-mvu_stripe,synth_cells,26497
-mvu_stripe,timed_endpoints,36877
-mvu_stripe,wire_length_um,2.90396e+06
+mvu_stripe,power_mw,41.2399
+mvu_stripe,setup_slack_ns,0.461913
+mvu_stripe,synth_cells,26599
+mvu_stripe,timed_endpoints,36927
+mvu_stripe,wire_length_um,3.06816e+06
 mvu_top,bench_cycles_per_pixel,2
 mvu_top,bench_latency_cycles,9600
 mvu_top,cell_area_um2,242471
