@@ -13,8 +13,9 @@ Release 1.1
 -----------
 
 Release 1.1 is in preparation and not yet released: its clean sign-off run
-(SO7) had passed on the partition, and was still running on the top, when
-these notes were written, and its release runs have not been run. It changes
+(SO7, commit 1d52571) gave SIGNOFF PASS at both levels and passed every
+project check, but two figures fall short of release 1.0's (below), and its
+release runs have not been run. It changes
 the function: the block now recovers by itself, at the next frame start and
 without a core reset, from a luma frame cut short by the next ``tuser``, a
 frame running long, a vector frame cut short and a luma frame whose vector
@@ -70,8 +71,13 @@ mutants, coverage (lines,       29 of 30, 20 of 20; 99.83%,  29 of 30, 20 of 20;
 branches)                       99.35%                       99.09%
 =============================== ============================ ============================
 
-The top's own logic grew from 6,832 to 6,855 cells. The top's sign-off
-figures of release 1.1 are not yet in.
+At the top (SO5 and R1 against SO7): logic cells 6,832 and 6,855; setup
++1.318 and +1.784 ns; hold +0.052 and +0.048 ns (both on the partition's
+views); power 170.1 and 174.2 mW; IR drop 0.104% and 0.091%; utilization
+93.4% and 93.3%; wire length 1,427,778 and 1,376,102 um; mutants 28 of 30
+both, control 20 and 19 of 20; coverage 99.69% and 99.70% of lines, 98.92%
+and 98.76% of branches. Flat timing: +0.491 and +0.563 ns setup, +0.047 and
++0.043 ns hold.
 
 What is open or was not checked
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -92,12 +98,14 @@ additions:
   checks.
 - The bench weaknesses of run M2 about frames cut short and the missing row
   for a ring reset while a commit waits are closed by run M4.
-- Partition branch coverage is below release 1.0's (99.09% against 99.35%)
-  until the bench reaches the schedule's branch that keeps an earlier frame's
-  rows at a cut in line period 0 or 1 (run SO7).
-- Not yet run for release 1.1: the top's sign-off in SO7, the project's
-  checks after it, the release runs, ``make handoff`` with the withdrawn-shape
-  scan, and the layout pictures, which still show release 1.0.
+- Branch coverage is below release 1.0's at both levels until the bench
+  reaches the schedule's branch that keeps an earlier frame's rows at a cut
+  in line period 0 or 1, and the top's control mutants are 19 of 20 until a
+  run sends the next vector frame early across a complete frame's end (run
+  SO7).
+- Not yet run for release 1.1: the release runs and the layout pictures,
+  which still show release 1.0. ``make handoff`` and the withdrawn-shape scan
+  ran in SO7 at commit 1d52571.
 
 Release 1.0
 -----------

@@ -233,10 +233,10 @@ Area is the core area; utilization counts cells and macros over the core.
      - eca94f8
    * - `SO7 <so7_clean_signoff_11.rst>`_
      - both (clean run, release 1.1)
-     - sign-off, SIGNOFF PASS at the partition; the top still running
-     - +0.462 (partition)
+     - sign-off, SIGNOFF PASS at both levels; project checks pass
+     - +0.462, +1.784
      - 0
-     - +0.092 (partition)
+     - +0.092, +0.048
      - 0
      - 0
      - 2,873,231, 52.9% (partition)
@@ -259,7 +259,7 @@ figures are in ``signoff.csv``, which the sign-off command writes with
 are `R1 <r1_release.rst>`_. After the release, `SO6 <so6_clean_signoff_m3.rst>`_
 rebuilt both levels from an empty build folder with the bench of M3 and gave
 the same figures. `SO7 <so7_clean_signoff_11.rst>`_ is the clean run of release
-1.1, and wrote the partition's new figures into ``signoff.csv``.
+1.1, and wrote both levels' new figures into ``signoff.csv``.
 
 Pictures: ``mvu_stripe_placed.png`` (P4) and ``mvu_top_placed.png`` (T1), made
 by ``scripts/picture.py`` from the placed DEFs, and ``mvu_stripe_routed.png``

@@ -1,6 +1,9 @@
 SO7: the clean run of release 1.1
 =================================
 
+SIGNOFF PASS at both levels, and every project check after them passed. The
+whole target took 146 minutes.
+
 ``make signoff SIGNOFF_FLAGS=--record THREADS=8`` in a clean worktree of
 commit 1d52571, with an empty build folder, rebuilt both levels from synthesis
 to GDS and hand-off views with the RTL of run M4, ran the sign-off command on
@@ -55,3 +58,62 @@ pushed fewer rows than wait) is never taken, since every cut in the bench
 comes after the earlier frame's last row has started. A case with a cut in
 line periods 0 and 1 right after a complete frame answers it; the release
 runs judge the bench with it.
+
+Top
+---
+
+SIGNOFF PASS, 30 checks passed; not applicable: frozen, rebuilt, faults and
+record. The top's timing, power and IR drop rest on the partition's views and
+abstract, as in release 1.0, and are estimates.
+
+=============================== ============================ ============================
+figure                          release 1.0 (SO5, R1)        release 1.1 (SO7)
+=============================== ============================ ============================
+logic cells (flops)             6,832 (2,419)                6,855 (2,419)
+placed cells                    11,189                       10,420
+setup slack, worst corner       +1.318 ns (slow:             +1.784 ns (slow: the output's
+                                ``u_input``'s broadcast to   ``gather_valid`` to the
+                                ``u_stripe3``)               histogram's step register)
+hold slack, worst corner        +0.052 ns (fast)             +0.048 ns (fast)
+workload power                  170.1 mW                     174.2 mW
+static IR drop                  0.104%                       0.091%
+die                             6,040.32 x 2,139.48 um       6,042.24 x 2,139.48 um,
+                                                             12,927,252 um2
+utilization (cells and macros)  93.4%                        93.3%
+wire length                     1,427,778 um                 1,376,102 um
+clock skew                      0.125 ns                     0.243 ns
+mutants, control mutants        28 of 30, 20 of 20           28 of 30, 19 of 20
+coverage, lines and branches    99.69%, 98.92%               99.70%, 98.76%
+=============================== ============================ ============================
+
+The two survivors of release 1.0 survive again (stripe 2's field-read cycles
+and an arm of stripe 2's word packing, argued unreachable in run M2). A new
+control survivor is ``fire`` inverted in the schedule's count of older rows
+(``rtl/mvu_stripe_line_schedule.sv:145``, in ``u_stripe1``). With it the
+count runs out early, so a complete frame's slots can be released while its
+last rows still run, which only shows when the next vector frame reaches
+those slots first. No run sends the next vector frame that early across a
+complete frame's end, so the bench needs such a case; until then the control
+figure is below release 1.0's. Branch coverage fell for the same schedule
+branch as at the partition.
+
+Project checks
+--------------
+
+================================ ===============================================
+check                            result
+================================ ===============================================
+flat timing, both netlists       setup +0.563 ns (func, slow), hold +0.043 ns
+                                 (func, fast); shift +16.813 / +0.043 ns
+withdrawn 1024x64                none in any hand-off view of either level
+scan shift                       19 chains at the top, 4 in the partition
+four-state reset                 6 control outputs known after 3 resets, RTL
+                                 and netlist
+partition clock                  skew 0.155 ns, mean insertion 1.656 ns (slow),
+                                 banks 0.623 ns early
+================================ ===============================================
+
+Flat hold at the fast corner is 4 ps below release 1.0's (+0.047 ns), and its
+setup 72 ps better. The partition's clock reaches its registers with a wider
+spread at the top (1.767 to 2.475 ns at slow, against 1.929 to 2.481), which
+the flat run includes.
