@@ -171,8 +171,8 @@ tb/mvu_tb.sv).
        that have not started. Once no row of an older frame is left, its
        vector frame's slots are released. The next frame runs exactly, and
        ``stat_flags[2]`` tells firmware.
-     - ``+test=dr4_gap`` (after its gap case, cuts in line period 2, in
-       mid-frame and in the last line period, then a whole frame);
+     - ``+test=dr4_gap`` (after its gap case, cuts in line periods 0, 1
+       and 2, in mid-frame and in the last line period, then a whole frame);
        ``+test=dr14_half_set`` (after its case, run M2's ring reset under 16
        rows, the cut frames that follow and firmware's set again);
        ``+test=dr3_resets`` (after its resets, a ring reset while a

@@ -192,7 +192,9 @@ line period of A (the first eight, mid-frame or the last), then:
   or in progress, and are then released (last row of the table under
   Block-vector ready), so B's vector frame can fill the slots long before
   B's first output row. Until then ``s_bvec_tready`` follows the queue as
-  always, and may be low for up to about 1,000 cycles after T.
+  always, and may be low for up to about 2,000 cycles after T (when A is cut
+  in its first line periods, the frame before A still has its last row to
+  run).
 * The histograms drop the counts of A's rows that were sent when B's first
   output beat is counted. No snapshot is taken of A, and a snapshot that is
   held stays as it is.

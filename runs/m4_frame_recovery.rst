@@ -160,6 +160,14 @@ Weaknesses
   unspecified, and the run leaves it unchecked.
 - A cut inside a vector frame's block row is not run; every vector cut falls
   on a block-row boundary.
+- Added after run SO7, whose coverage showed the schedule's branch that keeps
+  an earlier frame's rows unreached: two cuts in line periods 0 (beat 300)
+  and 1 (beat 500) of frames that follow a complete frame back to back. At
+  the first the complete frame's last row is still to start and must be sent
+  in full; at the second it is in progress. ``dr4_gap`` then takes 10.4 to
+  10.7 s (seeds 1 to 3, all pass) and about 2.0 ms of simulated time. A
+  scratch RTL that drops every scheduled row at a cut fails it at cycle 24406
+  on ``s_bvec_tready``.
 - The histogram fault (DR-17) is masked on the release-1.0 RTL by the earlier
   failures of the same runs. A probe on the new RTL with the counters' clear
   at a frame's first beat taken out (a scratch copy, not committed) failed

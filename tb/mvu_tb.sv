@@ -2351,26 +2351,42 @@ module mvu_tb;
         reg_write(CONTROL, COMMIT, REFUSED);
     endtask
 
-    // DR-15: frames cut short by the next tuser in line period 2, at beat 927 of line period
-    // 12, where row 3 starts exactly at T + 4 and is sent, and at beat 926 of the last line
-    // period, where row 14 would start at T + 5 and is dropped. Each tuser comes in the cycle
-    // after the last beat sent. At the first cut the vector frame waits at block row 1, whose
-    // beats then arrive from the cycle of the tuser on. A clearing commit applied at line
-    // period 4 of each frame after a cut shows that every cut sets stat_flags[2]. The first
-    // frame's snapshot is held through two cuts, and the whole frame after the cuts must run
-    // exact with a snapshot of its own counts.
+    // Start of a frame's last row, for a frame whose beats ran back to back. With the next
+    // tuser straight after its last beat, that is beat 931 of the next frame's line period 0.
+    function automatic longint last_row_start(frame_job frame);
+        return frame.tuser_cycle + longint'(frame.rows - 1) * LINE_BEATS + ROW_START_DELAY;
+    endfunction
+
+    // DR-15: frames cut short by the next tuser at beat 300 of line period 0, before the last
+    // row of the whole frame ahead of it has started, and at beat 500 of line period 1, while
+    // that row is in progress; then in line period 2, at beat 927 of line period 12, where
+    // row 3 starts exactly at T + 4 and is sent, and at beat 926 of the last line period,
+    // where row 14 would start at T + 5 and is dropped. Each tuser comes in the cycle after
+    // the last beat sent. The two cuts in line periods 0 and 1 send no row, while the whole
+    // frame ahead of each sends every row exact and takes a snapshot of its own counts. At
+    // the cut in line period 2 the vector frame waits at block row 1, whose beats then arrive
+    // from the cycle of the tuser on. A clearing commit applied at line period 4 of each
+    // frame after a cut shows that every cut sets stat_flags[2]. The snapshot of the whole
+    // frame ahead of the cut in line period 2 is held through two cuts, and the whole frame
+    // after the cuts must run exact with a snapshot of its own counts.
     task automatic run_frame_cut();
+        frame_job leading[4];
         frame_job frames[5];
         vector_job partial;
         table_t penalty = ordinary_penalty();
 
         bring_up(16, penalty);
         luma_ready_required = 1'b1;
+        leading[0] = frame_under(16, penalty, null);
+        for (int i = 1; i < 4; i++) leading[i] = frame_under(16, penalty, leading[i - 1]);
+        plan_cut(leading[1], 300);
+        plan_cut(leading[3], LINE_BEATS + 500);
         frames[0] = frame_under(16, penalty, null);
         for (int i = 1; i < 5; i++) frames[i] = frame_under(16, penalty, frames[i - 1]);
         plan_cut(frames[1], 2 * LINE_BEATS + 300);
         plan_cut(frames[2], 12 * LINE_BEATS + CUT_LATE_BEAT);
         plan_cut(frames[3], 23 * LINE_BEATS + CUT_LATE_BEAT - 1);
+        foreach (leading[i]) send(leading[i]);
         send(frames[0]);
         luma_jobs.push_back(frames[1]);
         partial = vectors_of(frames[1]);
@@ -2378,6 +2394,38 @@ module mvu_tb;
         partial.hold_to_luma_end = 1'b1;
         vector_jobs.push_back(partial);
         for (int i = 2; i < 5; i++) send(frames[i]);
+
+        // cut in line period 0, ahead of the whole frame's last row
+        wait_period(leading[0], 20);
+        expect_flags(16'h0, 16'h0, "before the cut in line period 0");
+        while (!leading[1].luma_started) @(posedge clk);
+        clear_flags_next_frame(leading[2], "clearing commit before the cut in line period 0");
+        expect_cut(leading[1], leading[2], "cut in line period 0");
+        if (last_row_start(leading[0]) <= leading[1].cut_cycle + CUT_START_MARGIN) begin
+            fail($sformatf("the last row of frame %0d starts %0d cycles after the cut in line period 0, by T + 4",
+                           leading[0].id, last_row_start(leading[0]) - leading[1].cut_cycle));
+        end
+        expect_flags_soon(16'h0, LENGTH_ERRORS, "after the cut in line period 0");
+        wait_outputs(leading[0]);
+        expect_flags(16'h0, LENGTH_ERRORS, "after the last row of the whole frame ahead of the cut in line period 0");
+        check_snapshot(leading[0]);
+        wait_applied(leading[2], "clearing commit after the cut in line period 0");
+        expect_flags(16'h0, 16'h0, "after the clearing commit that follows the cut in line period 0");
+
+        // cut in line period 1, during the whole frame's last row
+        while (!leading[3].luma_started) @(posedge clk);
+        clear_flags_next_frame(frames[0], "clearing commit before the cut in line period 1");
+        expect_cut(leading[3], frames[0], "cut in line period 1");
+        if (leading[3].cut_cycle < last_row_start(leading[2])
+            || leading[3].cut_cycle > last_row_start(leading[2]) + ROW_BUSY_CYCLES) begin
+            fail($sformatf("the last row of frame %0d was not in progress at the cut in line period 1", leading[2].id));
+        end
+        expect_flags_soon(16'h0, LENGTH_ERRORS, "after the cut in line period 1");
+        wait_outputs(leading[2]);
+        expect_flags(16'h0, LENGTH_ERRORS, "after the last row of the whole frame ahead of the cut in line period 1");
+        check_snapshot(leading[2]);
+        wait_applied(frames[0], "clearing commit after the cut in line period 1");
+        expect_flags(16'h0, 16'h0, "after the clearing commit that follows the cut in line period 1");
 
         // cut in line period 2
         while (!frames[1].luma_started) @(posedge clk);
