@@ -92,9 +92,15 @@ control survivor is ``fire`` inverted in the schedule's count of older rows
 (``rtl/mvu_stripe_line_schedule.sv:145``, in ``u_stripe1``). With it the
 count runs out early, so a complete frame's slots can be released while its
 last rows still run, which only shows when the next vector frame reaches
-those slots first. No run sends the next vector frame that early across a
-complete frame's end, so the bench needs such a case; until then the control
-figure is below release 1.0's. Branch coverage fell for the same schedule
+those slots first. A scratch probe put the same change into every stripe
+(the module, not one instance): 7 of the 12 runs then fail, first on
+``s_bvec_tready`` or on the vectors of a frame's last rows. In stripe 1 alone
+it looks unreachable from the ports: ``s_bvec_tready`` is the AND of the
+four stripes, and stripes 0, 2 and 3, whose slots are still held, stop the
+vector stream after about ten beats of the block row, long before its
+columns 47 to 131, which stripe 1 keeps, arrive. The partition's own run of
+the same bench kills this mutant (20 of 20). The argument is reasoning, not
+a proof, and the control figure stays below release 1.0's. Branch coverage fell for the same schedule
 branch as at the partition.
 
 Project checks
