@@ -241,6 +241,26 @@ Area is the core area; utilization counts cells and macros over the core.
      - 0
      - 2,873,231, 52.9% (partition)
      - 1d52571
+   * - `R2 <r2_release_11.rst>`_
+     - both (release runs, release 1.1)
+     - sign-off ``--release``, SIGNOFF PASS at both levels
+     - +0.462, +1.784
+     - 0
+     - +0.092, +0.048
+     - 0
+     - 0
+     - as SO7
+     - 3b9015d
+   * - `X2 <x2_extra_rules_11.rst>`_
+     - both
+     - the kit's extra rules on SO7's layouts
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0
+     - as SO7
+     - 3b9015d
 
 Verification runs: `M1 <m1_mutants.rst>`_ and `M2 <m2_mutants.rst>`_
 (mutants and coverage at both levels), `G1 <g1_netlist_workload.rst>`_ (the
@@ -259,10 +279,12 @@ figures are in ``signoff.csv``, which the sign-off command writes with
 are `R1 <r1_release.rst>`_. After the release, `SO6 <so6_clean_signoff_m3.rst>`_
 rebuilt both levels from an empty build folder with the bench of M3 and gave
 the same figures. `SO7 <so7_clean_signoff_11.rst>`_ is the clean run of release
-1.1, and wrote both levels' new figures into ``signoff.csv``.
+1.1, and wrote both levels' new figures into ``signoff.csv``; `R2
+<r2_release_11.rst>`_ are release 1.1's release runs on SO7's layouts, and
+`X2 <x2_extra_rules_11.rst>`_ ran the kit's extra rules on them.
 
 Pictures: ``mvu_stripe_placed.png`` (P4) and ``mvu_top_placed.png`` (T1), made
 by ``scripts/picture.py`` from the placed DEFs, and ``mvu_stripe_routed.png``
-and ``mvu_top_routed.png`` (SO4 and SO5), made by ``make pictures`` from the
-final DEFs of the clean run. Macros and partitions are dark, standard cells
+and ``mvu_top_routed.png`` (SO7, release 1.1), made by ``make pictures``
+from the final DEFs of the clean run. Macros and partitions are dark, standard cells
 are shaded by density, fill is left out.
