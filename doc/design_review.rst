@@ -1,15 +1,14 @@
 Design review
 =============
 
-The plan was reviewed by readers who had only the requirements and the plan,
-and who worked concrete cases through it. Each finding below has a failing
-case, a fix in the plan and a test or run that covers it. Findings DR-1 to
-DR-10 come from the review of the first architecture, DR-11 and DR-12 from a
-second review of the plan, and DR-13 and DR-14 from a review of the
-configuration path. DR-15 to DR-18 come from working frames cut short, and
-the other streams' cases around them, through the same way after run M2 had
-found the first. Bench runs are named by their plusargs (the bench is
-tb/mvu_tb.sv).
+The plan was reviewed from the requirements and the plan alone, by working
+concrete cases through it. Each finding below has a failing case, a fix in the
+plan and a test or run that covers it. Findings DR-1 to DR-10 come from the
+review of the first architecture, DR-11 and DR-12 from a second review of the
+plan, and DR-13 and DR-14 from a review of the configuration path. DR-15 to
+DR-18 come from working frames cut short, and the other streams' cases around
+them, through the same way after run M2 had found the first. Bench runs are
+named by their plusargs (the bench is tb/mvu_tb.sv).
 
 .. list-table::
    :header-rows: 1

@@ -9,27 +9,28 @@ block vectors enter on the west edge, per-pixel vectors leave on the east
 edge, and the register ring, clocks, resets and test ports sit on the north
 edge. The block runs on two asynchronous clocks, ``clk`` at 118 MHz and
 ``ring_clk`` at 25 MHz, and takes its supply on TopMetal2. The outline is
-6,040.32 x 2,139.48 um, or 12,923,144 um2 (run T3). Each partition is
-1,469.76 x 1,954.26 um, or 2,872,293 um2, with a core of 1,449.60 x
-1,931.58 um at 52.8% routed utilization (run P5e).
+6,042.24 x 2,139.48 um, or 12,927,252 um2 (run SO7). Each partition is
+1,470.24 x 1,954.26 um, or 2,873,231 um2, with a core of 1,450.08 x
+1,931.58 um at 52.9% routed utilization (run SO7).
 
 The function and the port protocols are specified in the implementation
 plan and in the interface description. Every figure here names the run in
-runs/ that produced it. These notes go with release 1.0, commit 5e20f8d. Its
-layouts are those of the clean run of ``make signoff`` at commit c8f587a,
-which gave SIGNOFF PASS on the partition (run SO4) and on the top (run SO5),
-and its release runs passed at both levels on the same layouts (run R1). At
-the top: setup +1.318 ns, hold +0.052 ns, static IR drop 0.104% (1.25 mV, an
-estimate on the partitions' abstracts), workload power 170.1 mW for the block
-(an estimate for the same reason). Runs P5e and T3 are the layouts that the
-clean run rebuilt exactly.
+runs/ that produced it. These notes go with release 1.1, commit 3b9015d
+(tag ``release-1.1``). Its layouts are those of the clean run of ``make
+signoff`` at commit 1d52571, which gave SIGNOFF PASS at both levels (run
+SO7), and its release runs passed at both levels on the same layouts (run
+R2). At the top: setup +1.784 ns, hold +0.048 ns, static IR drop 0.091%
+(1.09 mV, an estimate on the partitions' abstracts), workload power 174.2 mW
+for the block (an estimate for the same reason).
 
-Release 1.1, in preparation, changes the function where frames are cut short
-(see Throughput, latency and start-up) and rebuilds both levels. Its ports,
-pins and register map are release 1.0's. The partition is 0.48 um wider
-(1,470.24 x 1,954.26 um, run SO7), since the floorplan sizes the core from
-the synthesized cells, so the top's die grows with it. These notes give
-release 1.0's figures until release 1.1 is signed off.
+Release 1.1 changes the function where frames are cut short or run long (see
+Throughput, latency and start-up), and widens the meaning of
+``stat_flags[2]`` (see Registers). Its ports, pin layers and register
+addresses are release 1.0's. Both levels were laid out again: the
+partition is one site (0.48 um) wider, since the floorplan sizes the core
+from the synthesized cells, and the top 1.92 um wider with it, so the chip
+takes the outline, the pin positions and the supply straps from release
+1.1's LEF, not from release 1.0's.
 
 Hand-off views
 --------------
@@ -41,7 +42,7 @@ partition first. Every view of a level is in its hand-off folder,
 ``build/mvu_stripe/handoff`` or ``build/mvu_top/handoff`` in the checkout.
 
 =============== ========================================= =========================================
-view            partition ``mvu_stripe`` (run P5e)        top ``mvu_top`` (run T3)
+view            partition ``mvu_stripe`` (run SO7)        top ``mvu_top`` (run SO7)
 =============== ========================================= =========================================
 GDS             ``mvu_stripe.gds``                        ``mvu_top.gds``, with the four partitions
                                                           merged
@@ -61,7 +62,7 @@ SDC             ``mvu_stripe.func.sdc``,                  ``mvu_top.func.sdc``,
 ``make check-withdrawn`` scans every netlist, LEF, Liberty, DEF, GDS, SPEF and
 SDC of both hand-off folders, the top's copy of the partition views and both
 final DEFs for the withdrawn 1024x64 SRAM. It fails if any of them names it,
-or if a view of the hand-off is missing. On the clean run's views it passed:
+or if a view of the hand-off is missing. On the views of run SO7 it passed:
 2 netlists, 3 LEF, 9 Liberty, 2 DEF, 2 GDS, 2 SPEF and 4 SDC files read, none
 naming the withdrawn shape.
 
@@ -74,18 +75,18 @@ A few points matter when the views are read:
   driving cell is not counted twice. The top's view at a corner reads the
   partition's view at the same corner, so the top's Liberty rests on an
   abstract and its figures are estimates. Setup and hold in the top view's
-  own session were +1.549 and +0.234 ns at slow, +2.711 and +0.108 ns at
-  typical, and +3.097 and +0.046 ns at fast (run T3).
+  own session were +1.656 and +0.283 ns at slow, +2.474 and +0.129 ns at
+  typical, and +2.931 and +0.035 ns at fast (run SO7).
 - The chip can also time the block flat from both netlists and both SPEF
   files, with each partition's SPEF read by its instance path, as the flat
-  timing run does (``make flat-timing``, run T3).
+  timing run does (``make flat-timing``, run SO7).
 - The ``.clock`` file gives the partition's mean register clock latency at
   that corner. The partition's Liberty view counts insertion delay from the
   banks' early clock to the latest register, so a level above balances
   against this figure instead. Like the Liberty view, it is read from an
-  ideal edge at the clock pin: 1.638 ns at slow and 0.754 ns at fast, where
+  ideal edge at the clock pin: 1.589 ns at slow and 0.751 ns at fast, where
   the functional SDC, which also counts the clock port's driving cell, gives
-  1.770 and 0.800 ns from the same SPEF (run R1). The chip's own driver and
+  1.656 and 0.775 ns from the same SPEF (run SO7). The chip's own driver and
   slew at the pin come on top.
 - The SDC files of both levels are written out on the built clock tree, with
   every port delay resolved against a register clock pin, and source nothing.
@@ -141,23 +142,26 @@ which costs the paths into the partitions nothing.
 ====================================== ===================== =====================
 figure                                 slow                  fast
 ====================================== ===================== =====================
-partition registers, mean latency at   1.770 ns (run P5e)    0.800 ns (run P5e)
+partition registers, mean latency at   1.656 ns (run SO7)    0.775 ns (run SO7)
 the partition's clock pin
-the same in sign-off, with 5% OCV      1.842 ns (run SO4)    0.769 ns (run SO4)
+the same in sign-off, with 5% OCV      1.714 ns (run SO7)    0.748 ns (run SO7)
 derates
-partition register skew                0.151 ns (run P5e)    0.078 ns (run P5e)
-partition port register skew in        0.069 ns (run SO4)    0.036 ns (run SO4)
+partition register skew                0.155 ns (run SO7)    0.088 ns (run SO7)
+partition port register skew in        0.066 ns (run SO7)    0.024 ns (run SO7)
 sign-off
-partition registers less the top's,    -0.17 to -0.13 ns     +0.006 to +0.032 ns
-mean latency                           (run T3)              (run T3)
+partition registers less the top's,    -0.105 to +0.060 ns   +0.014 to +0.075 ns
+mean latency                           (run SO7)             (run SO7)
 ====================================== ===================== =====================
 
 The sign-off command's own clock figures at the top, with its 5% derates
-(run SO5, equal in run R1): clock arrival of ``clk`` 2.678 ns at slow and
-1.125 ns at fast, of ``ring_clk`` 1.172 ns and 0.502 ns; clock skew 0.125 ns,
-port skew 0.054 ns and clock slew 54.7 ps. The project's clock figures of the
-same layout, without derates, put the top's registers at 2.483 to 2.586 ns
-(mean 2.510 ns) at slow and 1.057 to 1.103 ns at fast (clean run).
+(run SO7, equal in run R2): clock arrival of ``clk`` 2.639 ns at slow and
+1.151 ns at fast, of ``ring_clk`` 1.083 ns and 0.442 ns; clock skew 0.243 ns,
+port skew 0.124 ns and clock slew 63.6 ps. The port skew is that of the
+output registers of ``m_vout_tdata``, clocked 0.124 ns before the mean of the
+port registers at slow; the budgets below count from the mean. The project's
+clock figures of the same layout, without derates, put the top's registers at
+2.396 to 2.528 ns (mean 2.474 ns) at slow and 1.050 to 1.132 ns (mean
+1.095 ns) at fast (run SO7).
 
 Each domain has its own active-low reset (``rst_n``, ``ring_rst_n``). A reset
 is asserted asynchronously and released through a two-stage synchronizer of
@@ -180,18 +184,21 @@ In functional use both test inputs must be tied or driven to 0.
 ============= ============= ============ =========== ===================================
 chains        clock         flops each   ends        contents
 ============= ============= ============ =========== ===================================
-0 to 15       ``clk``       2,200        north edge  stripe k on chains 4k to 4k+3
+0 to 15       ``clk``       2,202 or     north edge  stripe k on chains 4k to 4k+3
+                            2,203
 16            ``clk``       936          north edge  top, west half of the band
 17            ``clk``       936          north edge  top, east half of the band
 18            ``ring_clk``  547          north edge  ring node
 ============= ============= ============ =========== ===================================
 
-The chain lengths are the lists that stitching wrote in runs P5e and T3. The
-ring chain grew from 314 flops when the committed set was added. The scan
-shift simulation described in "Scan shift and reset simulations" passed on all
-19 chains of the final netlists, the ring chain at 547 flops, in the clean run
-at commit c8f587a. A full load takes 2,200 shift cycles, 88 us at 25 MHz. No chain mixes the clocks,
-and no chain ends on a synchronizer's first stage.
+The chain lengths are the lists that stitching wrote in run SO7: each
+partition's chains hold 2,202, 2,202, 2,202 and 2,203 flops (2,200 each in
+release 1.0, before the nine flops of release 1.1). The ring chain grew from
+314 flops when the committed set was added. The scan shift simulation
+described in "Scan shift and reset simulations" passed on all 19 chains of
+the final netlists in run SO7 at commit 1d52571. A full load takes 2,203
+shift cycles, 88.1 us at 25 MHz. No chain mixes the clocks, and no chain
+ends on a synchronizer's first stage.
 
 Pins and port budgets
 ---------------------
@@ -245,12 +252,12 @@ Power
 =========== =============================== =============================== ======= =================
 level       grid                            supply pins                     share   static drop
 =========== =============================== =============================== ======= =================
-partition   Metal1 rails, Metal5 straps     ``VDD``, ``VSS`` on TopMetal1,  2.0%    0.047%, 0.56 mV
-            over cells and macros,          vertical straps 2.2 um wide,            (run SO4)
+partition   Metal1 rails, Metal5 straps     ``VDD``, ``VSS`` on TopMetal1,  2.0%    0.119%, 1.43 mV
+            over cells and macros,          vertical straps 2.2 um wide,            (run SO7)
             TopMetal1 straps                each net at 75.6 um pitch
-top         Metal1 rails in the band,       ``VDD``, ``VSS`` on TopMetal2,  1.0%    not measured
-            TopMetal1 and TopMetal2 mesh,   horizontal straps 4.0 um wide,
-            TopMetal2 across the            each net at 60 um pitch
+top         Metal1 rails in the band,       ``VDD``, ``VSS`` on TopMetal2,  1.0%    0.091%, 1.09 mV
+            TopMetal1 and TopMetal2 mesh,   horizontal straps 4.0 um wide,          (run SO7, an
+            TopMetal2 across the            each net at 60 um pitch                 estimate)
             partitions' TopMetal1 pins
 =========== =============================== =============================== ======= =================
 
@@ -265,12 +272,13 @@ its pins, so each one must be connected.
 The two shares add to the 3% per rail that the block may drop, measured from
 its TopMetal2 pins with the supply taken as ideal there. The chip's own drop
 from its pads to those pins therefore comes on top, and the chip must budget
-it outside the block's 3%. The partition's static drop is 0.047% of the rail
-(run SO4), so it uses little of its share. The top's static drop is 0.104%
-(1.25 mV, runs SO5 and R1), an estimate, because it rests on the partitions'
-abstracts. The workload draws
-40.1 mW in one partition (run SO4) and 170.1 mW in the whole block (run SO5,
-with each partition counted by its own run).
+it outside the block's 3%. The partition's static drop is 0.119% of the rail
+(1.43 mV, runs SO7 and R2), at a buffer near its south-east corner, so it
+uses little of its share (release 1.0: 0.047%). The top's static drop is
+0.091% (1.09 mV, runs SO7 and R2), an estimate, because it rests on the
+partitions' abstracts. The workload draws 41.2 mW in one partition (run SO7)
+and 174.2 mW in the whole block (run SO7, with each partition counted by its
+own run).
 
 Keep-outs and routing
 ---------------------
@@ -304,7 +312,13 @@ address is fixed in the RTL, so no other node on the chip's ring may use it.
 A packet for another node leaves on ``ring_out`` one cycle after it arrived.
 The register map, the packet format and the write status codes are in the
 interface description, sections Register ring and Registers. That map is the
-hand-off's memory map.
+hand-off's memory map. Release 1.1 keeps every address and field, and widens
+one flag: ``stat_flags[2]`` of each stripe (``STRIPE_FLAGS`` bits 2, 6, 10
+and 14) is the luma length error, set by a line period of the wrong length
+as before, and now also by a frame cut short by the next ``tuser`` and by
+luma beats after a complete frame. Firmware that read it as a line-length
+error alone will also see it when the frame reader stops in mid-frame or
+switches input.
 
 Throughput, latency and start-up
 --------------------------------
@@ -321,7 +335,7 @@ four entries loses beats, because the output timing never slips.
 Output row y starts exactly 9,600 cycles after the first beat of frame n+1 row
 y transferred, and its 480 beats follow one every two cycles. The sustained
 workload of the bench measured 2.0 cycles per pixel and a latency of exactly
-9,600 cycles on every row (run SO4).
+9,600 cycles on every row (runs SO7 and R2, at both levels).
 
 After power-up the chip brings the block up in this order:
 
@@ -368,26 +382,28 @@ What was not checked
 --------------------
 
 - The kit's extra DRC rules were left out at both levels, as a release does
-  above 10,000 cells (runs SO4, SO5 and R1). A later run on the same layouts
-  (run X1) checked them and gave no marker at either level.
+  above 10,000 cells (runs SO7 and R2). A later run on the same layouts
+  (run X2) checked them and gave no marker at either level.
 - The block is handed over without metal or active fill. Its density is under
   the kit's minimums on Activ, Metal1 to Metal5, TopMetal1 and TopMetal2
   (global Metal2 13.59% in the partition and 12.32% at the top, against 35%;
-  run X1), and over no maximum. The chip's fill must bring every one of these
+  run X1, on release 1.0's layouts, not measured again on release 1.1's,
+  which carry the same grids and no fill either), and over no maximum. The chip's fill must bring every one of these
   layers over the block to the kit's minimums. The sign-off timing includes
   no fill capacitance.
 - The project's own checks after the top's sign-off (flat timing, the
   withdrawn-shape scan, scan shift through the 19 chains and the four-state
-  reset simulation) ran in the clean run at commit c8f587a and passed there;
-  the release runs did not run them again.
+  reset simulation) ran in run SO7 at commit 1d52571 and passed there; the
+  release runs did not run them again.
 - Only scan shift is constrained and simulated. Capture timing, test patterns
   and fault coverage are left to the chip's test flow.
 - The top's sign-off timing uses the partition's Liberty views, so its
-  figures are estimates: +1.318 ns of setup and +0.052 ns of hold (runs SO5
-  and R1). Flat timing across both netlists passed in both modes at the slow
-  and fast corners, with +0.491 ns of setup and +0.047 ns of hold, both in
-  func (clean run at c8f587a, as in run T3). The worst hold path runs from ``scan_in[17]`` into a histogram
-  register.
+  figures are estimates: +1.784 ns of setup and +0.048 ns of hold (runs SO7
+  and R2). Flat timing across both netlists passed in both modes at the slow
+  and fast corners, with +0.563 ns of setup and +0.043 ns of hold, both in
+  func (run SO7). The worst setup path is the core reset's recovery from its
+  synchronizer into stripe 0's sequencer, and the worst hold path runs from
+  ``ring_in_data[0]`` into the ring node's address register.
 - The SRAM fast view is characterized at -55 C and stands in for -40 C, so
   hold figures at the fast corner on bank paths are estimates.
 - IR drop is static only. Dynamic drop and electromigration were not

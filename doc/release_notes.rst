@@ -12,19 +12,25 @@ and a 256x32 candidate field, sit in a row under the top's band of logic.
 Release 1.1
 -----------
 
-Release 1.1 is in preparation and not yet released: its clean sign-off run
-(SO7, commit 1d52571) gave SIGNOFF PASS at both levels and passed every
-project check, but two figures fall short of release 1.0's (below), and its
-release runs have not been run. It changes
-the function: the block now recovers by itself, at the next frame start and
-without a core reset, from a luma frame cut short by the next ``tuser``, a
-frame running long, a vector frame cut short and a luma frame whose vector
-frame never comes. A frame reader that stops in mid-frame or switches input
-does this, and so does a ring reset under fewer than 1,080 rows, after which
-the reset value of ``FRAME_ROWS`` cut every frame short until firmware
-committed its own set again (run M2). On release 1.0 the next vector frame
-then stalled and its frame's first rows ran on the old vectors. The change
-moved RTL freeze to commit 550e5f0.
+Release 1.1 is commit 3b9015d (tag ``release-1.1``). Its layouts were built
+from an empty build folder by ``make signoff SIGNOFF_FLAGS=--record`` in a
+clean checkout of commit 1d52571, which gave SIGNOFF PASS at both levels and
+passed every project check after them (run SO7). The release runs (``signoff
+run --release`` at both levels, run R2) judged the same layouts, netlists and
+views at commit 3b9015d, which changes none of their inputs, only the bench,
+the documents and the records, and gave SIGNOFF PASS at both levels, with
+nothing open, the three planted faults caught and every recorded figure equal
+to SO7's.
+
+Release 1.1 changes the function: the block now recovers by itself, at the
+next frame start and without a core reset, from a luma frame cut short by the
+next ``tuser``, a frame running long, a vector frame cut short and a luma
+frame whose vector frame never comes. A frame reader that stops in mid-frame
+or switches input does this, and so does a ring reset under fewer than 1,080
+rows, after which the reset value of ``FRAME_ROWS`` cut every frame short
+until firmware committed its own set again (run M2). On release 1.0 the next
+vector frame then stalled and its frame's first rows ran on the old vectors.
+The change moved RTL freeze to commit 550e5f0.
 
 What changed
 ~~~~~~~~~~~~
@@ -40,13 +46,16 @@ What changed
   each frame's first beat.
 - ``stat_flags[2]`` (``STRIPE_FLAGS`` bits 2, 6, 10 and 14) is now the luma
   length error: a line period of the wrong length, as before, and also a frame
-  cut short and beats after a complete frame. No port or register address
+  cut short and beats after a complete frame. No port, pin or register address
   changed.
 - The partition changed, since the schedule and the field that hold the fault
   are inside it. Both levels were laid out again on the released floorplans,
   pins, power grids and clock structures. The partition's global route leaves
   Metal2 a 25% reserve in place of 30%, one track more a gcell, since the new
-  netlist overflowed by one track at two channel mouths (run M4).
+  netlist overflowed by one track at two channel mouths (run M4). The
+  partition is one site (0.48 um) wider, since the floorplan sizes the core
+  from the synthesized cells, and the top's die grows with it; both stay
+  under the locked outline goals.
 - Review rows DR-15 to DR-18 give each fault with the bench run that covers
   it. The new cases follow four of the bench's runs, since the sign-off
   command takes twelve runs at most; each fails on release 1.0's RTL.
@@ -54,37 +63,50 @@ What changed
 Figures against release 1.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Partition, from the clean runs of each release (SO4 and R1 for release 1.0,
-SO7 at commit 1d52571 for release 1.1); run SO7 has the full table:
+Timing is the worst over the modes and the slow, typical and fast corners.
+Release 1.0's figures are from SO4, SO5 and R1, release 1.1's from SO7 and
+R2, which agree; run R2 has the full table with the worst paths.
 
-=============================== ============================ ============================
-figure                          release 1.0                  release 1.1
-=============================== ============================ ============================
-logic cells (flops)             24,788 (8,800)               24,983 (8,809)
-setup slack, worst corner       +0.430 ns                    +0.462 ns
-hold slack, worst corner        +0.077 ns                    +0.092 ns
-workload power                  40.07 mW                     41.24 mW
-static IR drop                  0.047%                       0.119%
-utilization                     52.8%                        52.9%
-wire length                     2,903,962 um                 3,068,156 um
-mutants, coverage (lines,       29 of 30, 20 of 20; 99.83%,  29 of 30, 20 of 20; 99.84%,
-branches)                       99.35%                       99.09%
-=============================== ============================ ============================
+=============================== ======================= ======================= ======================= =======================
+figure                          partition 1.0           partition 1.1           top 1.0                 top 1.1
+=============================== ======================= ======================= ======================= =======================
+logic cells (flops)             24,788 (8,800)          24,983 (8,809)          6,832 (2,419)           6,855 (2,419)
+setup slack                     +0.430 ns               +0.462 ns               +1.318 ns (estimate)    +1.784 ns (estimate)
+hold slack                      +0.077 ns               +0.092 ns               +0.052 ns (estimate)    +0.048 ns (estimate)
+flat timing, setup and hold     n/a                     n/a                     +0.491, +0.047 ns       +0.563, +0.043 ns
+workload power                  40.07 mW                41.24 mW                170.1 mW                174.2 mW
+static IR drop                  0.047%                  0.119%                  0.104%                  0.091%
+die (um)                        1,469.76 x 1,954.26     1,470.24 x 1,954.26     6,040.32 x 2,139.48     6,042.24 x 2,139.48
+utilization                     52.8%                   52.9%                   93.4%                   93.3%
+wire length                     2,903,962 um            3,068,156 um            1,427,778 um            1,376,102 um
+mutants, control mutants        29 of 30, 20 of 20      29 of 30, 20 of 20      28 of 30, 20 of 20      28 of 30, 19 of 20
+coverage, lines and branches    99.83%, 99.35%          99.84%, 99.39%          99.69%, 98.92%          99.70%, 98.96%
+=============================== ======================= ======================= ======================= =======================
 
-At the top (SO5 and R1 against SO7): logic cells 6,832 and 6,855; setup
-+1.318 and +1.784 ns; hold +0.052 and +0.048 ns (both on the partition's
-views); power 170.1 and 174.2 mW; IR drop 0.104% and 0.091%; utilization
-93.4% and 93.3%; wire length 1,427,778 and 1,376,102 um; mutants 28 of 30
-both, control 20 and 19 of 20; coverage 99.69% and 99.70% of lines, 98.92%
-and 98.76% of branches. Flat timing: +0.491 and +0.563 ns setup, +0.047 and
-+0.043 ns hold.
+The top's utilization counts the partitions as macros. The partition's worst
+IR drop moved to a buffer near its south-east corner (1.43 mV); it stays far
+under the 2.0% share. Branch coverage is at or above release 1.0's at both
+levels with the bench case of commit f87d3e8, which cuts a frame in line
+periods 0 and 1 right after a complete frame.
 
 What is open or was not checked
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Everything listed for release 1.0 below still holds, with these changes and
-additions:
+Nothing is on a pending list, and no locked limit was found to misstate the
+requirements. Everything listed for release 1.0 below still holds, with
+these changes and additions:
 
+- The top's control mutants are 19 of 20, one below release 1.0. The new
+  survivor inverts ``fire`` in the schedule's count of older rows
+  (``rtl/mvu_stripe_line_schedule.sv:145``) in stripe 1 alone. It is argued
+  equivalent at the top's ports, not proven: the count only frees field
+  slots early, a freed slot only matters once a block row's first beat is
+  written into it, and stripe 1's first beat of a block row is column 47,
+  which the shared vector stream cannot bring before stripe 0, whose schedule
+  is the same, has freed the same slot (run R2 gives the argument). The
+  partition's own run kills the same mutant, and the change put into every
+  stripe fails 7 of the 12 runs at the top (run SO7). No better test was
+  found.
 - The stripes tell luma frames apart by a count of two bits. Four luma
   ``tuser`` beats within the ten line periods in which an older frame's rows
   still run leave what follows unspecified until the next complete frame, and
@@ -92,20 +114,39 @@ additions:
 - When a frame is cut after 927 or more beats of a line period, stripe 3's
   lane of the row that has just started is unspecified, and the bench leaves
   it unchecked. A cut inside a vector frame's block row is not run.
-- The bench's runs take about 58 s together in the simulator, over the 40 s
-  that the sign-off command asks for, since the twelve-run limit put the new
+- The bench's runs take 66 to 69 s together in the sign-off runs (R2), over
+  the 40 s that the sign-off command asks for, since the twelve-run limit put the new
   cases behind four earlier runs. This lengthens the gate-level and mutant
   checks.
 - The bench weaknesses of run M2 about frames cut short and the missing row
   for a ring reset while a commit waits are closed by run M4.
-- Branch coverage is below release 1.0's at both levels until the bench
-  reaches the schedule's branch that keeps an earlier frame's rows at a cut
-  in line period 0 or 1, and the top's control mutants are 19 of 20 until a
-  run sends the next vector frame early across a complete frame's end (run
-  SO7).
-- Not yet run for release 1.1: the release runs and the layout pictures,
-  which still show release 1.0. ``make handoff`` and the withdrawn-shape scan
-  ran in SO7 at commit 1d52571.
+- The kit's extra DRC rules were left out at both levels, as a release does
+  above 10,000 cells. A later run on the same layouts (run X2) checked
+  them and gave no marker at either level. Density was not measured again;
+  run X1's figures on release 1.0's layouts, every layer but GatPoly under
+  the kit's minimum since the block carries no fill, stand as the estimate.
+- The project's own checks after the top's sign-off (flat timing, the
+  withdrawn-shape scan, scan shift through the 19 chains and the four-state
+  reset simulation) ran in SO7 at commit 1d52571 and passed; the release
+  runs did not run them again. ``make handoff`` at commit 3b9015d reran no
+  layout stage.
+
+Rebuilding
+~~~~~~~~~~
+
+::
+
+    git checkout release-1.1
+    make signoff
+    signoff run signoff/mvu_stripe.toml --release --out build/release/mvu_stripe
+    signoff run signoff/mvu_top.toml --release --out build/release/mvu_top
+
+rebuilds both levels from synthesis to GDS and hand-off views, signs them off
+and runs the project's checks, and then runs the release bars on the same
+layouts against the figures in ``runs/signoff.csv``. The flow runs at 8
+threads, at which every stage repeats exactly; the clean run took 146
+minutes and the release runs 131 and 122 minutes on 15 cores, beside run X2
+for part of the time.
 
 Release 1.0
 -----------
