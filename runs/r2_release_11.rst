@@ -52,8 +52,8 @@ Both planted faults were caught: ``vector_ready_at_eleven`` by the workload
 run ("s_bvec_tready is 1, the model expects 0 (queues 11 0 0 0)", 42 errors)
 and ``frame_rows_early_bad`` by the run ``frame_rows_early`` ("the early
 vector frame ran from cycle 1 to 21339 of its luma frame, not within line
-periods 0 to 3", 3 errors). The ``record`` check found all 16 recorded
-figures equal to SO7's. Coverage: 617 of 618 lines (99.838%) and 328 of 330
+periods 0 to 3", 3 errors). The ``record`` check (16 items) found its 14
+recorded figures equal to SO7's. Coverage: 617 of 618 lines (99.838%) and 328 of 330
 branches (99.394%); mutants 29 of 30, control 20 of 20. The run took 131
 minutes, longer than SO7's part at the partition, since run X2 shared the
 machine and the two faults each build the bench again.
@@ -95,7 +95,7 @@ Top ``mvu_top`` (122 min)
 
 The planted fault ``ring_data_in_reset`` was caught by the scan pause run
 ("ring_out is not idle in reset under scan_en", 120 errors). The ``record``
-check found all 17 recorded figures equal to SO7's. Coverage: 990 of 993
+check (17 items) found its 15 recorded figures equal to SO7's. Coverage: 990 of 993
 lines (99.698%) and 477 of 482 branches (98.963%, the same figures as a
 ``--only coverage`` run at the same commit before it); mutants 28 of 30,
 control 19 of 20, with the survivors below. Power counts each partition with
