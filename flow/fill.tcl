@@ -1,4 +1,4 @@
-# Filler cells and supply connections, giving the final database
+# Filler cells and supply connections
 
 source flow/corners.tcl
 load_corners 5_2_route {slow fast} 1
@@ -8,13 +8,13 @@ filler_placement $fill_cells
 global_connect
 check_placement
 
-save_stage final
-set drc_report $report_dir/5_3_final_drc.rpt
+save_stage 5_3_fill
+set drc_report $report_dir/5_3_fill_drc.rpt
 drt::check_drc -output_file $drc_report
-extract_routes final
+extract_routes 5_3_fill
 report_checks -path_delay max -group_path_count 1 -fields {slew cap fanout} -digits 3 \
-    > $report_dir/5_3_final_timing.rpt
+    > $report_dir/5_3_fill_timing.rpt
 report_checks -path_delay min -group_path_count 1 -fields {slew cap fanout} -digits 3 \
-    >> $report_dir/5_3_final_timing.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report_dir/5_3_final_timing.rpt
-write_figures 5_3_final drc [drc_count $drc_report]
+    >> $report_dir/5_3_fill_timing.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report_dir/5_3_fill_timing.rpt
+write_figures 5_3_fill drc [drc_count $drc_report]

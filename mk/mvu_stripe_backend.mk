@@ -27,10 +27,11 @@ cts-stripe: $(STRIPE)/4_2_cts_repair.odb
 # routing and fill
 $(eval $(call backend_stage,5_1_global_route,flow/global_route.tcl,$(STRIPE)/4_2_cts_repair.odb,$(STRIPE)/5_1_global_route.odb))
 $(eval $(call backend_stage,5_2_route,flow/route.tcl,$(STRIPE)/5_1_global_route.odb,$(STRIPE)/5_2_route.odb,tools/routed_repair.tcl))
-$(eval $(call backend_stage,5_3_fill,flow/fill.tcl,$(STRIPE)/5_2_route.odb,$(STRIPE)/final.odb))
+$(eval $(call backend_stage,5_3_fill,flow/fill.tcl,$(STRIPE)/5_2_route.odb,$(STRIPE)/5_3_fill.odb))
+$(eval $(call backend_stage,5_4_metal_fill,flow/metal_fill.tcl,$(STRIPE)/5_3_fill.odb,$(STRIPE)/final.odb,flow/metal_fill.json))
 
 route-stripe: $(STRIPE)/final.odb
-	@cat $(STRIPE)/reports/5_3_final.figures
+	@cat $(STRIPE)/reports/5_4_final.figures
 
 # GDS, streamed by KLayout with the kit's layer map and layouts
 KIT_MAP := $(KIT_PLATFORM)/sg13g2.map

@@ -261,6 +261,16 @@ Area is the core area; utilization counts cells and macros over the core.
      - 0
      - as SO7
      - 3b9015d
+   * - `F1 <f1_metal_fill_trial.rst>`_
+     - mvu_stripe
+     - metal fill stage on SO7's routed partition, flow figures only
+     - +0.495
+     - 0
+     - +0.093
+     - 0
+     - 0
+     - as SO7
+     - the commit that adds the stage
 
 Verification runs: `M1 <m1_mutants.rst>`_ and `M2 <m2_mutants.rst>`_
 (mutants and coverage at both levels), `G1 <g1_netlist_workload.rst>`_ (the

@@ -1,0 +1,48 @@
+F1: metal fill of the partition, first trial
+============================================
+
+Release 1.1 is handed over unfilled, and run X1 measured every layer but
+GatPoly under the kit's minimum density. This run tries the new metal fill
+stage (``flow/metal_fill.tcl`` with the rules in ``flow/metal_fill.json``)
+on the routed partition of run SO7, in a scratch folder: the filler cell
+stage, then the metal fill stage, each as ``make`` runs it, from SO7's
+``5_2_route.odb``. Nothing of it was signed off yet.
+
+The fill shapes keep 0.6 um from each other and from every wire, pin and
+obstruction (the kit asks 0.42 um), 3.5 um on TopMetal1 (the kit asks 3.0 um),
+and 2 um from the die edge (3 um on TopMetal1). They are written into the
+database, so the flow's extraction and the DEF that sign-off reads carry them.
+
+Results
+-------
+
+================== ================ ============ =========================
+layer              drawn, run X1    fill added   together (estimate)
+================== ================ ============ =========================
+Metal1             25.91%           18.01%       43.9%
+Metal2             13.59%           23.99%       37.6%
+Metal3             16.11%           21.30%       37.4%
+Metal4             16.07%           26.00%       42.1%
+Metal5             13.04%           36.01%       49.1%
+TopMetal1          5.62%            39.64%       45.3%
+================== ================ ============ =========================
+
+The drawn figures are release 1.0's (X1), the fill's are this run's share of
+the die. The kit asks 35% to 60% on Metal1 to Metal5 and 25% to 70% on
+TopMetal1. The fill took 1.2 s and the whole stage 11 s. The router's check
+found no marker after fill. The flow's extraction sees the fill: the total
+net capacitance of the partition rose from 465.8 pF to 497.2 pF (6.7%), and
+the flow's worst setup slack fell from +0.560 to +0.495 ns and hold from
++0.095 to +0.093 ns.
+
+Open
+----
+
+- Activ (31.86% against 35%) is not filled yet. Outside every cell and filler
+  outline the partition has 226,651 um2 free (7.9% of the die), mostly the
+  core margin and the macros' halos, which at the kit's keep-outs from NWell,
+  GatPoly and Contact is about the 90,000 um2 that Activ lacks.
+- TopMetal2 is left to the top, whose straps cross the partition every 30 um,
+  so the partition's own density run reads 0% against the kit's 25%.
+- The kit's density and fill rules have not been run on the filled layout;
+  nor have sign-off timing and DRC.
