@@ -110,6 +110,20 @@ proc clear_channels {} {
     return $moved
 }
 
+# bands between the top's TopMetal2 straps, bottom and top in microns
+proc top2_fill_bands {} {
+    global top_strap_offset top_strap_pitch top_strap_width top_strap_clearance top2_fill_edge
+    set die [[ord::get_db_block] getDieArea]
+    set height [microns [$die dy]]
+    set bands {}
+    set bottom [expr {$top_strap_offset + $top_strap_width / 2 + $top_strap_clearance}]
+    while {$bottom + $top_strap_pitch - $top_strap_width - 2 * $top_strap_clearance <= $height - $top2_fill_edge} {
+        lappend bands [list $bottom [expr {$bottom + $top_strap_pitch - $top_strap_width - 2 * $top_strap_clearance}]]
+        set bottom [expr {$bottom + $top_strap_pitch}]
+    }
+    return $bands
+}
+
 proc microns {value} {
     expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}
 }

@@ -8,7 +8,29 @@ kit_wire_values
 set handoff_dir $::env(HANDOFF_DIR)
 file mkdir $handoff_dir
 
+# The TopMetal2 fill leaves the top lanes for its straps, so the abstract obstructs
+# TopMetal2 over the fill bands alone. Bloated from the fill, it would cover the lanes.
+set top2_fills [lmap fill [[ord::get_db_block] getFills] {
+    if {[[$fill getTechLayer] getName] ne "TopMetal2"} continue
+    set fill
+}]
+foreach fill $top2_fills { odb::dbFill_destroy $fill }
 write_abstract_lef -bloat_occupied_layers $handoff_dir/$design.lef
+set die_width [microns [[[ord::get_db_block] getDieArea] dx]]
+set band_obstructions "    LAYER TopMetal2 ;\n"
+foreach band [top2_fill_bands] {
+    append band_obstructions [format "      RECT %.3f %.3f %.3f %.3f ;\n" \
+        $top2_fill_edge [lindex $band 0] [expr {$die_width - $top2_fill_edge}] [lindex $band 1]]
+}
+set channel [open $handoff_dir/$design.lef]
+set abstract [read $channel]
+close $channel
+if {[regsub {\n  OBS\n} $abstract "\n  OBS\n$band_obstructions" abstract] != 1} {
+    error "abstract of $design has no obstruction section"
+}
+set channel [open $handoff_dir/$design.lef w]
+puts -nonewline $channel $abstract
+close $channel
 write_verilog -remove_cells $fill_cells $handoff_dir/$design.v
 
 # One set of extraction rules serves every corner.

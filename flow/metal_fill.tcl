@@ -8,6 +8,21 @@ load_corners 5_3_fill {slow fast} 1
 # so that shapes of the chip beside the block keep their own spacing.
 density_fill -rules flow/metal_fill.json
 
+# TopMetal2 in the bands between the top's straps
+set block [ord::get_db_block]
+set top2 [[ord::get_db_tech] findLayer TopMetal2]
+set die_width [microns [[$block getDieArea] dx]]
+foreach band [top2_fill_bands] {
+    lassign $band band_bottom band_top
+    foreach row_bottom [list $band_bottom [expr {$band_top - $top2_fill_height}]] {
+        for {set x $top2_fill_edge} {$x + $top2_fill_width <= $die_width - $top2_fill_edge} \
+                {set x [expr {$x + $top2_fill_width + $top2_fill_space}]} {
+            odb::dbFill_create $block 0 0 $top2 [dbu $x] [dbu $row_bottom] \
+                [dbu [expr {$x + $top2_fill_width}]] [dbu [expr {$row_bottom + $top2_fill_height}]]
+        }
+    }
+}
+
 # fill area by layer
 set die [[ord::get_db_block] getDieArea]
 set die_area [expr {[microns [$die dx]] * [microns [$die dy]]}]

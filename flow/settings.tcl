@@ -124,3 +124,16 @@ set routed_setup_margin 0.5
 set routed_slew_margin 20
 set routed_cap_margin 20
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# TopMetal2 fill
+# The top's TopMetal2 straps, 4 um wide, cross the partition every 30 um from 20 um
+# above its lower edge. The partition fills the bands between them, 4 um clear of each
+# strap, and its abstract obstructs those bands alone.
+set top_strap_offset 20.0
+set top_strap_pitch 30.0
+set top_strap_width 4.0
+set top_strap_clearance 4.0
+set top2_fill_width 10.0
+set top2_fill_height 7.5
+set top2_fill_space 3.0
+set top2_fill_edge 3.0

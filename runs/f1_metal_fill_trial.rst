@@ -42,7 +42,14 @@ Open
   outline the partition has 226,651 um2 free (7.9% of the die), mostly the
   core margin and the macros' halos, which at the kit's keep-outs from NWell,
   GatPoly and Contact is about the 90,000 um2 that Activ lacks.
-- TopMetal2 is left to the top, whose straps cross the partition every 30 um,
-  so the partition's own density run reads 0% against the kit's 25%.
+- TopMetal2 was left to the top, whose straps (4 um wide) cross the
+  partition every 30 um, so the partition's own density run would read 0%
+  against the kit's 25%. The stage now also fills TopMetal2 in the 18 um bands
+  between the lanes of those straps, 4 um clear of each, with 10 x 7.5 um
+  shapes 3 um apart: 37.42% of the die in a second trial on the same
+  database, whose setup slack read +0.494 ns. The partition's abstract
+  obstructs TopMetal2 over those 64 bands alone, and is otherwise the same as
+  release 1.1's (checked by a diff of the two LEF files). The top's straps
+  keep their lanes; the top has not been rebuilt on the new abstract.
 - The kit's density and fill rules have not been run on the filled layout;
   nor have sign-off timing and DRC.
