@@ -37,6 +37,15 @@ for path in layouts.split():
     library.read(path)
     libraries.append(library)
 
+# metal fill
+# The DEF's fill comes in as a cell of its own. Its shapes go into the top cell,
+# where the decks look for fill.
+for instance in list(top.each_inst()):
+    if instance.cell.name.endswith("_DEF_FILL"):
+        fill_cell = instance.cell_index
+        instance.flatten()
+        layout.delete_cell(fill_cell)
+
 placed = {instance.cell.name for instance in top.each_inst()}
 vias = {name for name in placed if name.startswith("VIA")}
 missing = []
@@ -52,6 +61,31 @@ if missing:
     fail(f"no layout for {len(missing)} cells, such as {missing[:5]}")
 if not vias:
     fail("the DEF gave no vias, so its LEF files were not read")
+
+# Activ fill
+# Device layers may not lie over a cell, so Activ fill stays outside every cell
+# outline, filler cells included, and 1.2 um clear of it: the kit asks 1.1 um to
+# GatPoly and Contact and 1.0 um to NWell, which some cells draw to their edge.
+# Squares of 4 um, 1 um apart, go on two offset grids, the second into what the
+# first left.
+um = 1000
+activ_fill = layout.layer(1, 22)
+die = pya.Region(top.bbox().enlarged(-2 * um, -2 * um))
+taken = pya.Region()
+for instance in top.each_inst():
+    taken.insert(instance.bbox())
+free = die - taken.merged().sized(int(1.2 * um))
+placed_fill = pya.Region()
+for offset in (0, 2500):
+    room = free - placed_fill.sized(1 * um)
+    box = room.bbox()
+    squares = pya.Region()
+    for x in range(box.left + offset, box.right, 5 * um):
+        for y in range(box.bottom + offset, box.top, 5 * um):
+            squares.insert(pya.Box(x, y, x + 4 * um, y + 4 * um))
+    placed_fill += squares.inside(room)
+top.shapes(activ_fill).insert(placed_fill)
+print(f"gds: Activ fill {placed_fill.area() / um / um:.0f} um2 in {placed_fill.count()} squares")
 
 # ports
 # Pin shapes and their labels go to the map's datatypes 2 and 25 of each metal.

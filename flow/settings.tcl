@@ -125,6 +125,14 @@ set routed_slew_margin 20
 set routed_cap_margin 20
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
+# Activ fill windows
+# Outside the cells the partition has too little room for the kit's 35% of Activ, so
+# the filler stage leaves windows of rows that hold no logic cell without filler cells,
+# spread evenly over the core, and the GDS fills them with Activ.
+set activ_window_width 30.24
+set activ_window_rows 8
+set activ_window_count 400
+
 # TopMetal2 fill
 # The top's TopMetal2 straps, 4 um wide, cross the partition every 30 um from 20 um
 # above its lower edge. The partition fills the bands between them, 4 um clear of each

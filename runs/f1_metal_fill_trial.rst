@@ -38,10 +38,19 @@ the flow's worst setup slack fell from +0.560 to +0.495 ns and hold from
 Open
 ----
 
-- Activ (31.86% against 35%) is not filled yet. Outside every cell and filler
-  outline the partition has 226,651 um2 free (7.9% of the die), mostly the
-  core margin and the macros' halos, which at the kit's keep-outs from NWell,
-  GatPoly and Contact is about the 90,000 um2 that Activ lacks.
+- Activ (31.86% against 35%): outside every cell and filler outline the
+  partition has 226,651 um2 free (7.9% of the die), mostly the core margin
+  and the macros' halos. The GDS step now fills it with 4 um Activ squares
+  1 um apart, 1.2 um clear of every cell outline (the kit asks 1.1 um to
+  GatPoly and Contact, 1.0 um to NWell) and 2 um inside the die: 53,104 um2,
+  or 1.85 points, too little. So the filler stage now leaves windows of 8 rows
+  by 30.24 um that hold no logic cell without filler cells (400 of the 480
+  such windows, spread over the core; 20,487 filler cells fewer), and the
+  GDS fills them too: 162,560 um2 of Activ fill in all, 5.66 points, for an
+  estimated 37.5% against the kit's 35% to 55%. Neither the windows nor the
+  Activ fill changed the flow's slack (+0.494 ns setup, +0.093 ns hold). The
+  GDS step takes 3.5 minutes with the fill. GatPoly (23.49% against 15%) and
+  its 400 um no-fill rule pass without fill, so it gets none.
 - TopMetal2 was left to the top, whose straps (4 um wide) cross the
   partition every 30 um, so the partition's own density run would read 0%
   against the kit's 25%. The stage now also fills TopMetal2 in the 18 um bands
