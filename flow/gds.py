@@ -66,8 +66,7 @@ if not vias:
 # Device layers may not lie over a cell, so Activ fill stays outside every cell
 # outline, filler cells included, and 1.2 um clear of it: the kit asks 1.1 um to
 # GatPoly and Contact and 1.0 um to NWell, which some cells draw to their edge.
-# Squares of 4 um, 1 um apart, go on two offset grids, the second into what the
-# first left.
+# Squares of 4.5 um, 0.5 um apart, are laid from the corner of each free piece.
 um = 1000
 activ_fill = layout.layer(1, 22)
 die = pya.Region(top.bbox().enlarged(-2 * um, -2 * um))
@@ -76,13 +75,13 @@ for instance in top.each_inst():
     taken.insert(instance.bbox())
 free = die - taken.merged().sized(int(1.2 * um))
 placed_fill = pya.Region()
-for offset in (0, 2500):
-    room = free - placed_fill.sized(1 * um)
-    box = room.bbox()
+for piece in free.each_merged():
+    box = piece.bbox()
+    room = pya.Region(piece)
     squares = pya.Region()
-    for x in range(box.left + offset, box.right, 5 * um):
-        for y in range(box.bottom + offset, box.top, 5 * um):
-            squares.insert(pya.Box(x, y, x + 4 * um, y + 4 * um))
+    for x in range(box.left, box.right, 5 * um):
+        for y in range(box.bottom, box.top, 5 * um):
+            squares.insert(pya.Box(x, y, x + 4500, y + 4500))
     placed_fill += squares.inside(room)
 top.shapes(activ_fill).insert(placed_fill)
 print(f"gds: Activ fill {placed_fill.area() / um / um:.0f} um2 in {placed_fill.count()} squares")

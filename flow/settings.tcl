@@ -131,7 +131,7 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # spread evenly over the core, and the GDS fills them with Activ.
 set activ_window_width 30.24
 set activ_window_rows 8
-set activ_window_count 400
+set activ_window_count 480
 
 # TopMetal2 fill
 # The top's TopMetal2 straps, 4 um wide, cross the partition every 30 um from 20 um

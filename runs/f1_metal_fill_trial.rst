@@ -46,8 +46,23 @@ Open
   or 1.85 points, too little. So the filler stage now leaves windows of 8 rows
   by 30.24 um that hold no logic cell without filler cells (400 of the 480
   such windows, spread over the core; 20,487 filler cells fewer), and the
-  GDS fills them too: 162,560 um2 of Activ fill in all, 5.66 points, for an
-  estimated 37.5% against the kit's 35% to 55%. Neither the windows nor the
+  GDS fills them too: 162,560 um2 of Activ fill in all, 5.66 points.
+  ``signoff run`` with ``--only drc`` and ``density = true``, in a scratch
+  copy of the partition's configuration that named these trial files (19
+  minutes), then failed on Activ alone::
+
+      FAIL  drc          3 of 4 items passed, 1124 s
+              fail rule/AFil.g: 1 of '5.6. AFil.g: Min. global Activ density [%]: 35.00.'
+      layer_area_um2    : 994137.858
+      ratio_percent     : 34.600
+
+  Every other density rule (global and 800 um windows, Metal1 to TopMetal2,
+  GatPoly) and every main rule passed, so the metal fill breaks none. The
+  filler cells carry Activ of their own, so a window gained less than its
+  fill. The Activ squares are now 4.5 um, 0.5 um apart, laid from the corner
+  of each free piece, and every one of the 480 empty windows is used (24,545
+  filler cells fewer): 224,978 um2 of Activ fill. The density run on that
+  version had not ended when this record was written. Neither the windows nor the
   Activ fill changed the flow's slack (+0.494 ns setup, +0.093 ns hold). The
   GDS step takes 3.5 minutes with the fill. GatPoly (23.49% against 15%) and
   its 400 um no-fill rule pass without fill, so it gets none.
