@@ -61,8 +61,10 @@ Open
   filler cells carry Activ of their own, so a window gained less than its
   fill. The Activ squares are now 4.5 um, 0.5 um apart, laid from the corner
   of each free piece, and every one of the 480 empty windows is used (24,545
-  filler cells fewer): 224,978 um2 of Activ fill. The density run on that
-  version had not ended when this record was written. Neither the windows nor the
+  filler cells fewer): 224,978 um2 of Activ fill. The same density run on
+  that version (15 minutes) passed every main and density rule::
+
+      PASS  drc          3 of 3 items passed, 896 s Neither the windows nor the
   Activ fill changed the flow's slack (+0.494 ns setup, +0.093 ns hold). The
   GDS step takes 3.5 minutes with the fill. GatPoly (23.49% against 15%) and
   its 400 um no-fill rule pass without fill, so it gets none.
