@@ -8,6 +8,12 @@ kit_wire_values
 set handoff_dir $::env(HANDOFF_DIR)
 file mkdir $handoff_dir
 
+write_verilog -remove_cells $fill_cells $handoff_dir/$design.v
+
+# One set of extraction rules serves every corner.
+extract_parasitics -ext_model_file $kit_dir/rc/rcx_patterns.rules
+write_spef $handoff_dir/$design.spef
+
 # The TopMetal2 fill leaves the top lanes for its straps, so the abstract obstructs
 # TopMetal2 over the fill bands alone. Bloated from the fill, it would cover the lanes.
 set top2_fills [lmap fill [[ord::get_db_block] getFills] {
@@ -31,11 +37,6 @@ if {[regsub {\n  OBS\n} $abstract "\n  OBS\n$band_obstructions" abstract] != 1} 
 set channel [open $handoff_dir/$design.lef w]
 puts -nonewline $channel $abstract
 close $channel
-write_verilog -remove_cells $fill_cells $handoff_dir/$design.v
-
-# One set of extraction rules serves every corner.
-extract_parasitics -ext_model_file $kit_dir/rc/rcx_patterns.rules
-write_spef $handoff_dir/$design.spef
 
 # constraints by mode, with the port budgets resolved on the built tree, so that they
 # read without the procedures that resolve them

@@ -19,11 +19,12 @@ endef
 
 .PHONY: cts-top grt-top route-top final-top handoff-top handoff flat-timing test-flat-timing
 
-# clock trees, global and detailed routing
+# clock trees, global and detailed routing, fill
 $(eval $(call top_backend_stage,4_1_clock_tree,flow/mvu_top/clock_tree.tcl,$(TOP)/3_4_repair.odb,$(TOP)/4_1_clock_tree.odb))
 $(eval $(call top_backend_stage,5_1_global_route,flow/mvu_top/global_route.tcl,$(TOP)/4_1_clock_tree.odb,$(TOP)/5_1_global_route.odb))
 $(eval $(call top_backend_stage,5_2_route,flow/mvu_top/route.tcl,$(TOP)/5_1_global_route.odb,$(TOP)/5_2_route.odb))
-$(eval $(call top_backend_stage,6_1_final,flow/mvu_top/final.tcl,$(TOP)/5_2_route.odb,$(TOP)/final.odb))
+$(eval $(call top_backend_stage,5_3_fill,flow/mvu_top/fill.tcl,$(TOP)/5_2_route.odb flow/metal_fill.json,$(TOP)/5_3_fill.odb))
+$(eval $(call top_backend_stage,6_1_final,flow/mvu_top/final.tcl,$(TOP)/5_3_fill.odb,$(TOP)/final.odb))
 $(TOP)/final.def: $(TOP)/final.odb
 	@test -f $@
 
@@ -47,7 +48,7 @@ $(SUMS)/top_6_2_gds.sum: $(TOP)/final.def $(STRIPE)/final.gds $(TOP_VIEW_LEF) $(
 
 $(TOP)/final.gds: $(SUMS)/top_6_2_gds.sum
 	$(PYTHON) flow/mvu_top/gds.py --def $(TOP)/final.def $(addprefix --lef ,$(TOP_GDS_LEFS)) \
-		--map $(KLAYOUT_MAP) $(addprefix --gds ,$(TOP_GDS_SOURCES)) --top mvu_top --out $@ \
+		--map $(KLAYOUT_MAP) $(addprefix --gds ,$(TOP_GDS_SOURCES)) --top mvu_top --partition mvu_stripe --out $@ \
 		> $(TOP)/logs/6_2_gds.log 2>&1 || { tail -20 $(TOP)/logs/6_2_gds.log; exit 1; }
 	@tail -1 $(TOP)/logs/6_2_gds.log
 

@@ -18,10 +18,45 @@ add_pdn_connect -layers {Metal1 TopMetal1}
 add_pdn_connect -layers {TopMetal1 TopMetal2}
 
 # partitions
+# The partitions' abstracts obstruct TopMetal2 over their fill, so the core grid stops
+# short of them. Their own grid carries the TopMetal2 straps across them at the core
+# grid's pitch and offset, through the corridors that the abstracts leave open, untrimmed
+# so that the straps reach the partitions' edges.
 define_pdn_grid -macro -name partition_grid -cells $partition_master
+add_pdn_stripe -grid partition_grid -layer TopMetal2 -width $top2_strap_width -pitch $top2_strap_pitch \
+    -offset $top2_strap_offset -extend_to_boundary
 add_pdn_connect -grid partition_grid -layers {TopMetal1 TopMetal2}
 
-pdngen
+pdngen -skip_trim
+
+# The core grid's straps stop 2 um short of each partition, and a short piece of the
+# same net and track closes each gap.
+set block [ord::get_db_block]
+set top2 [[ord::get_db_tech] findLayer TopMetal2]
+set bridges 0
+foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    set pieces {}
+    foreach swire [$net getSWires] {
+        foreach wire [$swire getWires] {
+            if {[$wire isVia] || [$wire getTechLayer] ne $top2} continue
+            lappend pieces [list [$wire yMin] [$wire yMax] [$wire xMin] [$wire xMax] $swire]
+        }
+    }
+    set pieces [lsort -integer -index 0 [lsort -integer -index 2 $pieces]]
+    foreach piece [lrange $pieces 0 end-1] next [lrange $pieces 1 end] {
+        lassign $piece y0 y1 x0 x1 swire
+        lassign $next next_y0 next_y1 next_x0
+        set gap [expr {$next_x0 - $x1}]
+        if {$y0 == $next_y0 && $y1 == $next_y1 && $gap > 0 && $gap <= [dbu $top2_bridge_most]} {
+            odb::dbSBox_create $swire $top2 $x1 $y0 $next_x0 $y1 STRIPE
+            incr bridges
+        }
+    }
+}
+puts "grid: $bridges TopMetal2 bridges at the partitions' edges"
+if {$bridges == 0} { error "no TopMetal2 strap reaches a partition" }
+
 global_connect
 check_power_grid -net VDD
 check_power_grid -net VSS

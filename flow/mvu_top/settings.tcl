@@ -42,6 +42,7 @@ set top1_strap_offset 13.6
 set top2_strap_width 4.0
 set top2_strap_pitch 60.0
 set top2_strap_offset 20.0
+set top2_bridge_most 3.0
 
 # scan
 set scan_flop sg13g2_sdfrbpq_1
@@ -100,3 +101,14 @@ set antenna_ratio_margin 10
 set route_seed 1
 # Decap cells break the kit's Metal1 spacing rule, so only plain fill is used.
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# metal fill
+# Each partition keeps its fill 2 um inside its edge, 3 um on the top metals, so the top
+# keeps as far outside, and fill on either side clears the other by twice the kit's spacing.
+set partition_fill_keepout 2.0
+set partition_top_fill_keepout 3.0
+set top2_fill_clearance 4.0
+set top2_fill_width 10.0
+set top2_fill_height 7.5
+set top2_fill_space 3.0
+set top2_fill_edge 3.0
