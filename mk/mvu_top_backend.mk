@@ -19,12 +19,13 @@ endef
 
 .PHONY: cts-top grt-top route-top final-top handoff-top handoff flat-timing test-flat-timing
 
-# clock trees, global and detailed routing, fill
+# clock trees, global and detailed routing, fill and the hold ECO
 $(eval $(call top_backend_stage,4_1_clock_tree,flow/mvu_top/clock_tree.tcl,$(TOP)/3_4_repair.odb,$(TOP)/4_1_clock_tree.odb))
 $(eval $(call top_backend_stage,5_1_global_route,flow/mvu_top/global_route.tcl,$(TOP)/4_1_clock_tree.odb,$(TOP)/5_1_global_route.odb))
 $(eval $(call top_backend_stage,5_2_route,flow/mvu_top/route.tcl,$(TOP)/5_1_global_route.odb,$(TOP)/5_2_route.odb))
 $(eval $(call top_backend_stage,5_3_fill,flow/mvu_top/fill.tcl,$(TOP)/5_2_route.odb flow/metal_fill.json,$(TOP)/5_3_fill.odb))
-$(eval $(call top_backend_stage,6_1_final,flow/mvu_top/final.tcl,$(TOP)/5_3_fill.odb,$(TOP)/final.odb))
+$(eval $(call top_backend_stage,5_4_eco,flow/mvu_top/eco.tcl,$(TOP)/5_3_fill.odb,$(TOP)/5_4_eco.odb))
+$(eval $(call top_backend_stage,6_1_final,flow/mvu_top/final.tcl,$(TOP)/5_4_eco.odb,$(TOP)/final.odb))
 $(TOP)/final.def: $(TOP)/final.odb
 	@test -f $@
 

@@ -112,3 +112,8 @@ set top2_fill_width 10.0
 set top2_fill_height 7.5
 set top2_fill_space 3.0
 set top2_fill_edge 3.0
+
+# hold ECO
+# Flat timing reads hold at the top's data inputs 0.13 ns below the top's own reading at
+# the fast corner, and the ECO lowers their minimum input delay by 0.15 ns.
+set eco_input_hold_offset 0.15
