@@ -3,6 +3,9 @@
 include = "signoff/mvu_stripe.limits.toml"
 design = "designs/mvu_stripe.json"
 
+# The density deck adds to the partition's DRC time, so every tool gets twice its time.
+patience = 2
+
 [files]
 synth = "build/mvu_stripe/synth.v"
 def = "build/mvu_stripe/final.def"
@@ -56,8 +59,10 @@ reason = "unused bits of the vector beat and of the configuration word, and the 
 
 # The kit's extra DRC rules run on one core and take over an hour on this die; a
 # release leaves them out above 10,000 cells, and every run prints that they are off.
+# The density rules run in every full run, since the block is filled.
 [decks]
 extra_rules = false
+density = true
 
 # The bench must catch a stripe whose vector ready falls at eleven queued entries
 # instead of ten: the workload's ready model sees the late fall.

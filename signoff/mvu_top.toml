@@ -3,6 +3,10 @@
 include = "signoff/mvu_top.limits.toml"
 design = "design.json"
 
+# The density deck on the whole die takes over an hour at the top, so every
+# tool gets twice its time.
+patience = 2
+
 [files]
 synth = "build/mvu_top/synth.v"
 def = "build/mvu_top/final.def"
@@ -33,11 +37,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are stitched in layout, after synthesis"
 
-# The kit's extra DRC rules run on one core and take about an hour on this die. The
-# setting leaves them out only above 10,000 cells, and the top has fewer of its own,
-# so they run here; every run prints which way it went.
+# The kit's extra DRC rules run on one core and take about an hour on this die. A
+# release leaves them out above 10,000 cells, and every run prints which way it went.
+# The density rules run in every full run, since the block is filled.
 [decks]
 extra_rules = false
+density = true
 
 # clock-domain crossings
 # Status flags, the commit handshake and the snapshot handshake cross through
