@@ -271,6 +271,16 @@ Area is the core area; utilization counts cells and macros over the core.
      - 0
      - as SO7
      - the commit that adds the stage
+   * - `M5 <m5_bench_build.rst>`_
+     - both
+     - function checks before and after the bench's build change; no layout
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - the commit that forks the bench's cases
 
 Verification runs: `M1 <m1_mutants.rst>`_ and `M2 <m2_mutants.rst>`_
 (mutants and coverage at both levels), `G1 <g1_netlist_workload.rst>`_ (the
@@ -278,7 +288,8 @@ workload on the final netlists) and, after release 1.0, `M3
 <m3_frame_rows_early.rst>`_ (the early vector frame under a raised
 ``FRAME_ROWS``, and a probe of a never-written field slot) and `M4
 <m4_frame_recovery.rst>`_ (the recovery from frames cut short, release 1.1's
-change, with its bench runs on both RTLs and the rebuilt layouts).
+change, with its bench runs on both RTLs and the rebuilt layouts), and after
+release 1.1 `M5 <m5_bench_build.rst>`_ (the bench's run time and build).
 
 Sign-off runs: `SO1 <so1_stripe_signoff.rst>`_ (the partition, SIGNOFF PASS)
 and `SO2 <so2_top_signoff.rst>`_ (the top) on the first outlines, and the clean

@@ -2723,33 +2723,35 @@ module mvu_tb;
         clear_ready_model(0);
         ready_model_on = test_name inside {"workload", "dr1_banks", "dr2_vectors", "dr4_gap", "edges", "ring", "scan_pause"};
         // The sign-off command takes twelve runs at most, so the cases of DR-15 to DR-18 follow
-        // runs of the same stream or path, each from a reset of its own.
+        // runs of the same stream or path, each from a reset of its own. Each case runs in a
+        // fork of its own, which the simulator compiles as a separate function. Inlined into
+        // this block, all cases made one function that took 15 minutes to compile.
         case (test_name)
-            "workload":    run_workload();
-            "dr1_banks":   run_banks();
+            "workload":    fork run_workload(); join
+            "dr1_banks":   fork run_banks(); join
             "dr2_vectors": begin
-                run_vectors();
-                run_vector_cut();
+                fork run_vectors(); join
+                fork run_vector_cut(); join
             end
             "dr3_resets":  begin
-                run_resets();
-                run_ring_commit();
+                fork run_resets(); join
+                fork run_ring_commit(); join
             end
             "dr4_gap":     begin
-                run_gap();
-                run_frame_cut();
-                run_frame_long();
+                fork run_gap(); join
+                fork run_frame_cut(); join
+                fork run_frame_long(); join
             end
-            "edges":       run_edges();
-            "ring":        run_ring();
-            "dr13_commit_states": run_commit_states();
+            "edges":       fork run_edges(); join
+            "ring":        fork run_ring(); join
+            "dr13_commit_states": fork run_commit_states(); join
             "dr14_half_set":      begin
-                run_half_set();
-                run_ring_reset();
+                fork run_half_set(); join
+                fork run_ring_reset(); join
             end
-            "frame_rows":         run_frame_rows();
-            "frame_rows_early":   run_frame_rows_early();
-            "scan_pause":         run_scan_pause();
+            "frame_rows":         fork run_frame_rows(); join
+            "frame_rows_early":   fork run_frame_rows_early(); join
+            "scan_pause":         fork run_scan_pause(); join
             default:       fail($sformatf("unknown test %s", test_name));
         endcase
         if (expected_rows.size() != 0) fail($sformatf("%0d output rows never left", expected_rows.size()));
