@@ -51,6 +51,8 @@ signoff: signoff-top flat-timing check-withdrawn
 # pictures of the routed levels for runs/
 PICTURE_LEFS := $(KIT)/lef/sg13g2_stdcell.lef $(KIT)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
 	$(KIT)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
-pictures: $(STRIPE)/final.def $(TOP)/final.def
+pictures: $(STRIPE)/final.def $(TOP)/final.def $(TOP)/final.gds
 	$(PYTHON) scripts/picture.py $(STRIPE)/final.def runs/mvu_stripe_routed.png 360 $(PICTURE_LEFS)
 	$(PYTHON) scripts/picture.py $(TOP)/final.def runs/mvu_top_routed.png 800 $(PICTURE_LEFS) $(TOP_VIEW_LEF)
+	$(KLAYOUT) -zz -r scripts/fill_picture.py -rd gds=$(TOP)/final.gds -rd out=runs/mvu_top_fill_metal2.png \
+		-rd box="1380 1860 1640 2139.48" -rd layers="10/0:4060c0 10/22:e08030" -rd width=900

@@ -96,6 +96,12 @@ foreach partition $partitions {
     report_checks -path_delay min -through [get_pins $partition/*] -fields {slew cap} -digits 3 >> $prefix.paths.rpt
 }
 
+# the ten worst endpoints of each kind, for comparing releases
+report_checks -path_delay max -endpoint_path_count 1 -group_path_count 10 -sort_by_slack -format end -digits 3 \
+    > $prefix.endpoints.rpt
+report_checks -path_delay min -endpoint_path_count 1 -group_path_count 10 -sort_by_slack -format end -digits 3 \
+    >> $prefix.endpoints.rpt
+
 set lines {}
 set failed 0
 foreach {kind side} {setup max hold min} {
