@@ -15,16 +15,16 @@ mvu_stripe,timed_endpoints,36927
 mvu_stripe,wire_length_um,3.06816e+06
 mvu_top,bench_cycles_per_pixel,2
 mvu_top,bench_latency_cycles,9600
-mvu_top,cell_area_um2,231287
+mvu_top,cell_area_um2,233412
 mvu_top,core_area_um2,1.25687e+07
 mvu_top,die_area_um2,1.29273e+07
 mvu_top,excepted_endpoints,4438
 mvu_top,exceptions,20
-mvu_top,hold_slack_ns,0.048384
+mvu_top,hold_slack_ns,0.1114
 mvu_top,max_delays_ns,48.474
 mvu_top,period_ns,8.474
-mvu_top,power_mw,174.246
-mvu_top,setup_slack_ns,1.7836
+mvu_top,power_mw,174.324
+mvu_top,setup_slack_ns,1.3093
 mvu_top,synth_cells,7179
 mvu_top,timed_endpoints,13910
-mvu_top,wire_length_um,1.3761e+06
+mvu_top,wire_length_um,1.40579e+06
