@@ -57,6 +57,40 @@ foreach net_name {VDD VSS} {
 puts "grid: $bridges TopMetal2 bridges at the partitions' edges"
 if {$bridges == 0} { error "no TopMetal2 strap reaches a partition" }
 
+# Each strap is one supply pin from end to end, as in release 1.1, and not only the
+# pieces that the core grid drew.
+set pins 0
+foreach net_name {VDD VSS} {
+    set bterm [$block findBTerm $net_name]
+    foreach bpin [$bterm getBPins] {
+        if {[lsearch -exact [lmap box [$bpin getBoxes] { [$box getTechLayer] getName }] TopMetal2] >= 0} {
+            odb::dbBPin_destroy $bpin
+        }
+    }
+    set rows [dict create]
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach wire [$swire getWires] {
+            if {[$wire isVia] || [$wire getTechLayer] ne $top2} continue
+            dict lappend rows [list [$wire yMin] [$wire yMax]] [list [$wire xMin] [$wire xMax]]
+        }
+    }
+    dict for {row spans} $rows {
+        lassign $row y0 y1
+        set spans [lsort -integer -index 0 $spans]
+        lassign [lindex $spans 0] x0 x1
+        foreach span [lrange $spans 1 end] {
+            lassign $span left right
+            if {$left > $x1} { error "$net_name strap at y [microns $y0] breaks at x [microns $x1]" }
+            set x1 [expr {max($x1, $right)}]
+        }
+        set bpin [odb::dbBPin_create $bterm]
+        $bpin setPlacementStatus FIRM
+        odb::dbBox_create $bpin $top2 $x0 $y0 $x1 $y1
+        incr pins
+    }
+}
+puts "grid: $pins TopMetal2 supply pins"
+
 global_connect
 check_power_grid -net VDD
 check_power_grid -net VSS
