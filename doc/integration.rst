@@ -9,28 +9,29 @@ block vectors enter on the west edge, per-pixel vectors leave on the east
 edge, and the register ring, clocks, resets and test ports sit on the north
 edge. The block runs on two asynchronous clocks, ``clk`` at 118 MHz and
 ``ring_clk`` at 25 MHz, and takes its supply on TopMetal2. The outline is
-6,042.24 x 2,139.48 um, or 12,927,252 um2 (run SO7). Each partition is
+6,042.24 x 2,139.48 um, or 12,927,252 um2 (run SO9). Each partition is
 1,470.24 x 1,954.26 um, or 2,873,231 um2, with a core of 1,450.08 x
-1,931.58 um at 52.9% routed utilization (run SO7).
+1,931.58 um at 52.9% routed utilization (run SO9).
 
 The function and the port protocols are specified in the implementation
 plan and in the interface description. Every figure here names the run in
-runs/ that produced it. These notes go with release 1.1, commit 3b9015d
-(tag ``release-1.1``). Its layouts are those of the clean run of ``make
-signoff`` at commit 1d52571, which gave SIGNOFF PASS at both levels (run
-SO7), and its release runs passed at both levels on the same layouts (run
-R2). At the top: setup +1.784 ns, hold +0.048 ns, static IR drop 0.091%
-(1.09 mV, an estimate on the partitions' abstracts), workload power 174.2 mW
-for the block (an estimate for the same reason).
+runs/ that produced it. These notes go with release 1.2, the commit tagged
+``release-1.2``. Its layouts are those of the clean run of ``make signoff``
+at commit 34422ea, which gave SIGNOFF PASS at both levels with the kit's
+density rules checked (run SO9), and its release runs passed at both levels
+on the same layouts (run R3). At the top: setup +1.309 ns, hold +0.111 ns,
+static IR drop 0.105% or 1.25 mV (an estimate on the partitions' abstracts),
+workload power 174.3 mW for the block (an estimate for the same reason).
 
-Release 1.1 changes the function where frames are cut short or run long (see
-Throughput, latency and start-up), and widens the meaning of
-``stat_flags[2]`` (see Registers). Its ports, pin layers and register
-addresses are release 1.0's. Both levels were laid out again: the
-partition is one site (0.48 um) wider, since the floorplan sizes the core
-from the synthesized cells, and the top 1.92 um wider with it, so the chip
-takes the outline, the pin positions and the supply straps from release
-1.1's LEF, not from release 1.0's.
+Release 1.2 fills the block to the kit's density minimums at both levels
+(see Fill and density). Its function, ports, pins, outline and supply straps
+are release 1.1's, and the abstracts' pins are the same rectangles. The
+partition's abstract now also obstructs TopMetal2 over its fill bands, and
+the top gained 43 hold buffers on its data and scan inputs. Release 1.1
+changed the function where frames are cut short or run long (see
+Throughput, latency and start-up) and widened the meaning of
+``stat_flags[2]`` (see Registers); release 1.0's outline is 1.92 um narrower,
+so the chip takes the outline and pins from release 1.1's or 1.2's LEF.
 
 Hand-off views
 --------------
@@ -42,10 +43,10 @@ partition first. Every view of a level is in its hand-off folder,
 ``build/mvu_stripe/handoff`` or ``build/mvu_top/handoff`` in the checkout.
 
 =============== ========================================= =========================================
-view            partition ``mvu_stripe`` (run SO7)        top ``mvu_top`` (run SO7)
+view            partition ``mvu_stripe`` (run SO9)        top ``mvu_top`` (run SO9)
 =============== ========================================= =========================================
-GDS             ``mvu_stripe.gds``                        ``mvu_top.gds``, with the four partitions
-                                                          merged
+GDS             ``mvu_stripe.gds``, filled                ``mvu_top.gds``, filled, with the four
+                                                          partitions merged
 LEF abstract    ``mvu_stripe.lef``                        ``mvu_top.lef``
 Liberty         ``mvu_stripe_slow_1p08V_125C.lib``,       ``mvu_top_slow_1p08V_125C.lib``,
                 ``mvu_stripe_typ_1p20V_25C.lib``,         ``mvu_top_typ_1p20V_25C.lib``,
@@ -62,31 +63,31 @@ SDC             ``mvu_stripe.func.sdc``,                  ``mvu_top.func.sdc``,
 ``make check-withdrawn`` scans every netlist, LEF, Liberty, DEF, GDS, SPEF and
 SDC of both hand-off folders, the top's copy of the partition views and both
 final DEFs for the withdrawn 1024x64 SRAM. It fails if any of them names it,
-or if a view of the hand-off is missing. On the views of run SO7 it passed:
+or if a view of the hand-off is missing. On the views of run SO9 it passed:
 2 netlists, 3 LEF, 9 Liberty, 2 DEF, 2 GDS, 2 SPEF and 4 SDC files read, none
 naming the withdrawn shape.
 
 A few points matter when the views are read:
 
 - The SPEF is extracted with the kit's one set of extraction rules, so the
-  same file serves every corner.
+  same file serves every corner. It includes the metal fill.
 - Each Liberty view was written in a session of its own with only that corner
   loaded, and from the functional constraints without the port driver, so the
   driving cell is not counted twice. The top's view at a corner reads the
   partition's view at the same corner, so the top's Liberty rests on an
   abstract and its figures are estimates. Setup and hold in the top view's
-  own session were +1.656 and +0.283 ns at slow, +2.474 and +0.129 ns at
-  typical, and +2.931 and +0.035 ns at fast (run SO7).
+  own session were +1.192 and +0.368 ns at slow, +2.224 and +0.182 ns at
+  typical, and +2.767 and +0.076 ns at fast (run SO9).
 - The chip can also time the block flat from both netlists and both SPEF
   files, with each partition's SPEF read by its instance path, as the flat
-  timing run does (``make flat-timing``, run SO7).
+  timing run does (``make flat-timing``, run SO9).
 - The ``.clock`` file gives the partition's mean register clock latency at
   that corner. The partition's Liberty view counts insertion delay from the
   banks' early clock to the latest register, so a level above balances
   against this figure instead. Like the Liberty view, it is read from an
-  ideal edge at the clock pin: 1.589 ns at slow and 0.751 ns at fast, where
+  ideal edge at the clock pin: 1.647 ns at slow and 0.781 ns at fast, where
   the functional SDC, which also counts the clock port's driving cell, gives
-  1.656 and 0.775 ns from the same SPEF (run SO7). The chip's own driver and
+  1.714 and 0.805 ns from the same SPEF (run SO9). The chip's own driver and
   slew at the pin come on top.
 - The SDC files of both levels are written out on the built clock tree, with
   every port delay resolved against a register clock pin, and source nothing.
@@ -142,26 +143,26 @@ which costs the paths into the partitions nothing.
 ====================================== ===================== =====================
 figure                                 slow                  fast
 ====================================== ===================== =====================
-partition registers, mean latency at   1.656 ns (run SO7)    0.775 ns (run SO7)
+partition registers, mean latency at   1.714 ns (run SO9)    0.805 ns (run SO9)
 the partition's clock pin
-the same in sign-off, with 5% OCV      1.714 ns (run SO7)    0.748 ns (run SO7)
-derates
-partition register skew                0.155 ns (run SO7)    0.088 ns (run SO7)
-partition port register skew in        0.066 ns (run SO7)    0.024 ns (run SO7)
+the same in sign-off, with 5% OCV      1.714 ns (run SO9)    0.748 ns (run SO9)
+derates, without the fill
+partition register skew                0.154 ns (run SO9)    0.089 ns (run SO9)
+partition port register skew in        0.066 ns (run SO9)    0.024 ns (run SO7)
 sign-off
-partition registers less the top's,    -0.105 to +0.060 ns   +0.014 to +0.075 ns
-mean latency                           (run SO7)             (run SO7)
+partition registers less the top's,    -0.183 to -0.053 ns   -0.015 to +0.041 ns
+mean latency                           (run SO9)             (run SO9)
 ====================================== ===================== =====================
 
 The sign-off command's own clock figures at the top, with its 5% derates
-(run SO7, equal in run R2): clock arrival of ``clk`` 2.639 ns at slow and
-1.151 ns at fast, of ``ring_clk`` 1.083 ns and 0.442 ns; clock skew 0.243 ns,
-port skew 0.124 ns and clock slew 63.6 ps. The port skew is that of the
-output registers of ``m_vout_tdata``, clocked 0.124 ns before the mean of the
-port registers at slow; the budgets below count from the mean. The project's
-clock figures of the same layout, without derates, put the top's registers at
-2.396 to 2.528 ns (mean 2.474 ns) at slow and 1.050 to 1.132 ns (mean
-1.095 ns) at fast (run SO7).
+(run SO9): clock arrival of ``clk`` 2.718 ns at slow and 1.210 ns at fast, of
+``ring_clk`` 1.146 ns and 0.481 ns; clock skew 0.199 ns, port skew 0.116 ns
+and clock slew 65.8 ps. The port skew is the spread of the port registers'
+clock about their mean at slow; the budgets below count from the mean. The
+project's clock figures of the same layout, without derates, put the top's
+registers at 2.470 to 2.606 ns (mean 2.534 ns) at slow and 1.078 to 1.159 ns
+(mean 1.123 ns) at fast (run SO9). The partitions' registers come earlier at
+slow than in release 1.1, since the fill slows the top's own branches more.
 
 Each domain has its own active-low reset (``rst_n``, ``ring_rst_n``). A reset
 is asserted asynchronously and released through a two-stage synchronizer of
@@ -191,12 +192,12 @@ chains        clock         flops each   ends        contents
 18            ``ring_clk``  547          north edge  ring node
 ============= ============= ============ =========== ===================================
 
-The chain lengths are the lists that stitching wrote in run SO7: each
+The chain lengths are the lists that stitching wrote in run SO9: each
 partition's chains hold 2,202, 2,202, 2,202 and 2,203 flops (2,200 each in
 release 1.0, before the nine flops of release 1.1). The ring chain grew from
 314 flops when the committed set was added. The scan shift simulation
 described in "Scan shift and reset simulations" passed on all 19 chains of
-the final netlists in run SO7 at commit 1d52571. A full load takes 2,203
+the final netlists in run SO9 at commit 34422ea. A full load takes 2,203
 shift cycles, 88.1 us at 25 MHz. No chain mixes the clocks, and no chain
 ends on a synchronizer's first stage.
 
@@ -253,10 +254,10 @@ Power
 level       grid                            supply pins                     share   static drop
 =========== =============================== =============================== ======= =================
 partition   Metal1 rails, Metal5 straps     ``VDD``, ``VSS`` on TopMetal1,  2.0%    0.119%, 1.43 mV
-            over cells and macros,          vertical straps 2.2 um wide,            (run SO7)
+            over cells and macros,          vertical straps 2.2 um wide,            (run SO9)
             TopMetal1 straps                each net at 75.6 um pitch
-top         Metal1 rails in the band,       ``VDD``, ``VSS`` on TopMetal2,  1.0%    0.091%, 1.09 mV
-            TopMetal1 and TopMetal2 mesh,   horizontal straps 4.0 um wide,          (run SO7, an
+top         Metal1 rails in the band,       ``VDD``, ``VSS`` on TopMetal2,  1.0%    0.105%, 1.25 mV
+            TopMetal1 and TopMetal2 mesh,   horizontal straps 4.0 um wide,          (run SO9, an
             TopMetal2 across the            each net at 60 um pitch                 estimate)
             partitions' TopMetal1 pins
 =========== =============================== =============================== ======= =================
@@ -273,12 +274,14 @@ The two shares add to the 3% per rail that the block may drop, measured from
 its TopMetal2 pins with the supply taken as ideal there. The chip's own drop
 from its pads to those pins therefore comes on top, and the chip must budget
 it outside the block's 3%. The partition's static drop is 0.119% of the rail
-(1.43 mV, runs SO7 and R2), at a buffer near its south-east corner, so it
-uses little of its share (release 1.0: 0.047%). The top's static drop is
-0.091% (1.09 mV, runs SO7 and R2), an estimate, because it rests on the
-partitions' abstracts. The workload draws 41.2 mW in one partition (run SO7)
-and 174.2 mW in the whole block (run SO7, with each partition counted by its
-own run).
+(1.43 mV, run SO9), at a buffer near its south-east corner, so it uses
+little of its share (release 1.0: 0.047%). The top's static drop is 0.105% (1.25 mV)
+(run SO9; release 1.1: 0.091%), an estimate, because it rests on the
+partitions' abstracts. The straps over the partitions are drawn by the
+partitions' own grid and joined to the rest in the channels, and each strap
+is one pin from end to end. The workload draws 41.2 mW in one partition (run
+SO9) and 174.3 mW in the whole block (run SO9, with each partition counted by
+its own run).
 
 Keep-outs and routing
 ---------------------
@@ -298,11 +301,69 @@ Inside the block the partitions are separated by channels of 40 um, which
 hold only repeaters. A strip of at least 10 um between the partitions and the
 band holds no cells, so that the top's routes can drop to the partitions'
 north-edge pins. No signal of the top crosses a partition, since each
-partition's abstract obstructs Metal1 to TopMetal1. The core sits 20 um inside
+partition's abstract obstructs Metal1 to TopMetal1, and TopMetal2 over its fill
+bands. The core sits 20 um inside
 the outline on every side and no cell stands in that margin, so neighbours may
 abut the outline. A channel that the chip leaves between the block and the
 frame reader or the interpolator comes out of their budgets, since those
 assume abutment.
+
+Fill and density
+----------------
+
+Release 1.2 is filled at both levels, and every global density and every
+800 um window of the kit's density rules passes in the sign-off runs of
+both levels (runs SO9 and R3). The chip's fill therefore has nothing to add over the
+block. Each partition fills Metal1 to TopMetal1 in its own layout, TopMetal2
+in the bands between the top's straps, and Activ outside every cell outline
+in its GDS. The top fills the band, the channels and the margins the same
+way, and TopMetal2 between its straps outside the partitions. GatPoly is not
+filled, since it meets the kit's 15% without fill.
+
+========== ================ ================ ================ ================ ============
+layer      partition, 1.1   partition, 1.2   top, 1.1         top, 1.2         kit
+========== ================ ================ ================ ================ ============
+Activ      31.89%           36.17%           30.76%           36.23%           35 to 55%
+GatPoly    23.47%           19.01%           23.21%           19.23%           at least 15%
+Metal1     25.95%           43.96%           24.55%           41.98%           35 to 60%
+Metal2     13.52%           37.51%           12.32%           37.06%           35 to 60%
+Metal3     16.24%           37.54%           15.25%           36.52%           35 to 60%
+Metal4     16.79%           42.79%           14.44%           42.11%           35 to 60%
+Metal5     13.40%           49.42%           12.63%           47.07%           35 to 60%
+TopMetal1  5.62%            45.27%           5.58%            43.65%           25 to 70%
+TopMetal2  0.00%            37.42%           13.00%           49.30%           25 to 70%
+========== ================ ================ ================ ================ ============
+
+The figures are the global densities of the kit's density deck in the
+sign-off command's DRC check. Release 1.1's partition was measured on its
+layout rebuilt from its tag (run F2), release 1.1's top by run X1 on release
+1.0's layouts, which carry the same grids and no fill either. The deck gives
+the 800 um windows only as markers, and in release 1.2 none of them is
+under its minimum or over its maximum at either level.
+
+The block's fill stays inside its outline: 2 um inside it on Activ and
+Metal1 to Metal5, and 3 um on TopMetal1 and TopMetal2. The chip's fill must
+stay outside the outline, which the top's abstract obstructs on every layer,
+and keep the kit's fill spacing from it: 0.42 um on Activ and Metal1 to
+Metal5, and 3 um on TopMetal1 and TopMetal2. Fill on the two sides is then
+at least 2.4 um apart (6 um on the top metals). The signal pins lie on the
+outline, and the chip's fill keeps the same spacing from the wires that meet
+them.
+
+Inside the block the top's fill keeps 2 um from each partition's outline
+(3 um on the top metals), outside the partition's own fill, which also
+starts 2 um (3 um) inside that outline. Every fill shape keeps 0.6 um from
+every wire, pin and obstruction, and 3.5 um on TopMetal1, against the kit's
+0.42 um and 3 um. The partition's abstract obstructs TopMetal2 over its 64
+fill bands alone, so the top's TopMetal2 straps still cross each partition
+in the lanes between the bands, where release 1.1 had them.
+
+The fill is in the layout database and in the DEF, so the hand-off SPEF of
+each level includes it: 6.8% more net capacitance in the partition and 5.2%
+at the top than without it (run F2). The sign-off command's own extraction
+leaves the fill out, so its timing figures carry no fill capacitance; flat
+timing on the hand-off SPEFs, which does, passed with +0.526 ns of setup and
++0.087 ns of hold (run SO9).
 
 Registers
 ---------
@@ -335,7 +396,7 @@ four entries loses beats, because the output timing never slips.
 Output row y starts exactly 9,600 cycles after the first beat of frame n+1 row
 y transferred, and its 480 beats follow one every two cycles. The sustained
 workload of the bench measured 2.0 cycles per pixel and a latency of exactly
-9,600 cycles on every row (runs SO7 and R2, at both levels).
+9,600 cycles on every row (runs SO9 and R3, at both levels).
 
 After power-up the chip brings the block up in this order:
 
@@ -382,28 +443,27 @@ What was not checked
 --------------------
 
 - The kit's extra DRC rules were left out at both levels, as a release does
-  above 10,000 cells (runs SO7 and R2). A later run on the same layouts
-  (run X2) checked them and gave no marker at either level.
-- The block is handed over without metal or active fill. Its density is under
-  the kit's minimums on Activ, Metal1 to Metal5, TopMetal1 and TopMetal2
-  (global Metal2 13.59% in the partition and 12.32% at the top, against 35%;
-  run X1, on release 1.0's layouts, not measured again on release 1.1's,
-  which carry the same grids and no fill either), and over no maximum. The chip's fill must bring every one of these
-  layers over the block to the kit's minimums. The sign-off timing includes
-  no fill capacitance.
+  above 10,000 cells (runs SO9 and R3). Run X3 checked them with the density rules on the
+  same layouts: the partition gave no marker; the top's run, started with one
+  core to keep within the machine's memory, had not ended when this release
+  was tagged, so the extra rules are unchecked on the filled top.
+- The sign-off command's extraction leaves the metal fill out, so its timing
+  figures at both levels carry no fill capacitance. The hand-off SPEF files
+  include it, and flat timing on them stands in (run F2).
 - The project's own checks after the top's sign-off (flat timing, the
   withdrawn-shape scan, scan shift through the 19 chains and the four-state
-  reset simulation) ran in run SO7 at commit 1d52571 and passed there; the
+  reset simulation) ran in run SO9 at commit 34422ea and passed there; the
   release runs did not run them again.
 - Only scan shift is constrained and simulated. Capture timing, test patterns
   and fault coverage are left to the chip's test flow.
 - The top's sign-off timing uses the partition's Liberty views, so its
-  figures are estimates: +1.784 ns of setup and +0.048 ns of hold (runs SO7
-  and R2). Flat timing across both netlists passed in both modes at the slow
-  and fast corners, with +0.563 ns of setup and +0.043 ns of hold, both in
-  func (run SO7). The worst setup path is the core reset's recovery from its
-  synchronizer into stripe 0's sequencer, and the worst hold path runs from
-  ``ring_in_data[0]`` into the ring node's address register.
+  figures are estimates: +1.309 ns of setup and +0.111 ns of hold (run SO9).
+  Flat timing across both netlists and both SPEF files, with the fill, passed
+  in both modes at the slow and fast corners, with +0.526 ns of setup and
+  +0.087 ns of hold, both in func (run SO9). The worst setup paths end at
+  ``g_stream[2].u_stream.next_second[1][56]`` in all four stripes, and the
+  worst hold path runs from ``ring_in_valid`` into the ring node's
+  ``ring_out_valid`` register.
 - The SRAM fast view is characterized at -55 C and stands in for -40 C, so
   hold figures at the fast corner on bank paths are estimates.
 - IR drop is static only. Dynamic drop and electromigration were not

@@ -9,6 +9,147 @@ cycles and exactly 9,600 cycles after the input row that completes it. Four
 identical partitions (``mvu_stripe``), each with four 512x64 line-store SRAMs
 and a 256x32 candidate field, sit in a row under the top's band of logic.
 
+Release 1.2
+-----------
+
+Release 1.2 is the commit tagged ``release-1.2``. Its layouts were built from
+an empty build folder by ``make signoff SIGNOFF_FLAGS=--record`` in a clean
+checkout of commit 34422ea, which gave SIGNOFF PASS at both levels with the
+kit's density rules checked and passed every project check after them (run
+SO9). The release runs (``signoff run --release``, run R3) judged the same
+layouts, the partition's at commit b9185d7 and the top's at c43fd82, which
+change none of their inputs, and gave SIGNOFF PASS at both levels, with the
+planted faults caught, every recorded figure equal to SO9's and one pending
+row at each level (below). An earlier clean run at b7e7794 (SO8) also passed,
+but its top abstract carried the supply pins only on the straps' pieces in
+the band and channels; commit 34422ea made each strap one pin again.
+
+Release 1.2 fills the block. Release 1.1 was handed over unfilled, with every
+layer but GatPoly under the kit's minimum density, and the chip's fill could
+not make that up, since the block's abstracts obstruct its routing layers. It
+is a physical change only: the RTL, the floorplans, pins and clock trees and
+the locked goals are release 1.1's.
+
+What changed
+~~~~~~~~~~~~
+
+- The partition's flow ends with two fill stages. The filler stage leaves 480
+  windows of eight rows by 30.24 um that hold no logic cell without filler
+  cells, and the metal fill stage fills Metal1 to TopMetal1 and, in 64 bands
+  between the top's straps, TopMetal2. Its GDS step adds 224,978 um2 of Activ
+  squares outside every cell outline, most of it in those windows.
+- The top's flow has a fill stage after routing on the same rules, outside the
+  partitions' outlines, and TopMetal2 rows between its straps; its GDS step
+  adds 213,617 um2 of Activ in the channels and margins.
+- The partition's abstract now obstructs TopMetal2 over its fill bands. The
+  top's TopMetal2 straps across the partitions therefore come from the
+  partitions' own grid, at the same pitch and offset as before, with 390 short
+  pieces joining them to the channels' straps. The straps lie where release
+  1.1 had them, and each is one supply pin from end to end, as before (run
+  SO8 shows why that step is needed). Every pin rectangle of both abstracts
+  is release 1.1's.
+- A scripted hold ECO on the routed and filled top added 43 hold buffers on
+  the top's data and scan inputs, where flat timing at the fast corner had
+  fallen to -0.031 ns on the top rebuilt on the filled partition's views (run
+  F2). It is the only netlist change, and the partition's netlist is release
+  1.1's.
+- Both sign-off configurations check the kit's density rules, with twice the
+  tools' time.
+- The bench compiles each of its cases as a function of its own, which cut its
+  build from about 15 minutes to about one (run M5). No case, check or seed
+  changed.
+
+Figures against release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Timing is the worst over the modes and the slow, typical and fast corners,
+from the sign-off command unless the row says otherwise; its extraction leaves
+the fill out (run F2). Release 1.1's figures are from SO7 and R2, release
+1.2's from SO9 and R3, with densities from the kit's density deck in the
+same runs (release 1.1's partition from its layout rebuilt from the tag, run
+F2, its top from run X1).
+
+=============================== ======================= ======================= ======================= =======================
+figure                          partition 1.1           partition 1.2           top 1.1                 top 1.2
+=============================== ======================= ======================= ======================= =======================
+setup slack                     +0.462 ns               +0.462 ns               +1.784 ns (estimate)    +1.309 ns (estimate)
+hold slack                      +0.092 ns               +0.092 ns               +0.048 ns (estimate)    +0.111 ns (estimate)
+flat timing with the fill,      n/a                     n/a                     +0.563, +0.043 ns       +0.526, +0.087 ns
+setup and hold                                                                  (no fill)
+flow's own setup, with fill     +0.560 ns (no fill)     +0.494 ns               n/a                     n/a
+net capacitance, flow SPEF      465.8 pF                497.7 pF                234.3 pF                256.7 pF
+workload power                  41.24 mW                41.24 mW                174.2 mW                174.3 mW
+static IR drop                  0.119%                  0.119%                  0.091%                  0.105%
+wire length                     3,068,156 um            3,068,156 um            1,376,102 um            1,405,786 um
+placed cells                    36,741                  36,741                  10,420                  10,826
+Metal2 density                  13.52%                  37.51%                  12.32%                  37.06%
+Activ density                   31.89%                  36.17%                  30.76%                  36.23%
+lowest metal density            5.62% (TopMetal1)       37.42% (TopMetal2)      5.58% (TopMetal1)       36.52% (Metal3)
+mutants, control mutants        29 of 30, 20 of 20      29 of 30, 20 of 20      28 of 30, 19 of 20      28 of 30, 19 of 20
+coverage, lines and branches    99.84%, 99.39%          99.84%, 99.39%          99.70%, 98.96%          99.70%, 98.96%
+bench, RTL simulation           66 s (R2)               23.3 s (R3)             69 s (R2)               23.4 s (R3)
+=============================== ======================= ======================= ======================= =======================
+
+The partition's routing is release 1.1's, so the sign-off command, which
+does not see the fill, gives release 1.1's figures there. The fill costs the
+partition 6.8% more net capacitance and 66 ps of setup in the flow's own
+extraction. The top lost 0.475 ns of setup on the paths into the
+partitions, whose views now carry the fill. Run SO8's record has every
+layer's density at both levels. The clean run took 80 minutes (SO8), with
+the partition's density table 340 s and the top's 1,067 s of their DRC
+checks.
+
+What is open or was not checked
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The sign-off command's extraction leaves the fill out, so its timing at
+  both levels carries no fill capacitance. This is a pending row of each level
+  whose reason starts with 'tool:'. Flat timing on the hand-off SPEFs, which
+  include the fill, stands in.
+- The kit's extra DRC rules were left out at both levels, as a release does
+  above 10,000 cells. Run X3 checked them with the density rules on the same
+  layouts: the partition gave no marker of
+  the extra, main or density rules (21 minutes). The top's run, started with
+  one core to keep within the machine's memory beside the clean and release
+  runs, had not ended when the release was tagged, so the fill at the top is
+  unchecked against the extra rules. Run X2 found no marker on release 1.1's
+  unfilled top.
+- Release 1.1's top was not measured with the density deck again; run X1's
+  figures on release 1.0's top, which has the same grids and no fill, stand
+  as the top's density before fill.
+- GatPoly fell from 23.47% to 19.01% in the partition, since the filler cells
+  taken out of the Activ windows carry poly; it is not filled and stays
+  above the kit's 15%.
+- A strip of about 9 um between the partitions' north edges and the band
+  carries almost no Metal2 fill; the cause was not looked into.
+- The hold ECO lowers the top's input delays for its repair alone, by 0.15 ns
+  against the 0.13 ns that flat timing read below the top's own timing at its
+  worst input. Flat hold at fast is +0.087 ns after it, and its worst paths
+  now end in the ring node.
+- The clean runs stood outside the project's working folder, so their lock
+  check had nothing to compare; the release runs passed it.
+- Everything listed for release 1.1 below still holds but for its lines on
+  the bench's run time (runs M5, SO9) and on density, which this release
+  closes.
+
+Rebuilding
+~~~~~~~~~~
+
+On a machine with the installed tools that ``tools/README.rst`` names and
+the IHP SG13G2 kit under ``$PDK_ROOT``::
+
+    git checkout release-1.2
+    make signoff
+    signoff run signoff/mvu_stripe.toml --release --out build/release/mvu_stripe
+    signoff run signoff/mvu_top.toml --release --out build/release/mvu_top
+
+rebuilds both levels with their fill from synthesis to GDS and hand-off
+views, signs them off with the density rules and runs the project's checks,
+and then runs the release bars on the same layouts against the figures in
+``runs/signoff.csv``. The flow runs at 8 threads, at which every stage
+repeats exactly. The clean run took 41 minutes (SO9) and the release
+runs 14 and 30 minutes on 15 cores.
+
 Release 1.1
 -----------
 

@@ -281,6 +281,59 @@ Area is the core area; utilization counts cells and macros over the core.
      - not run
      - not run
      - the commit that forks the bench's cases
+   * - `F2 <f2_fill_both_levels.rst>`_
+     - both
+     - fill stages at both levels, top hold ECO, flat timing with the fill
+       against release 1.1's rebuilt layouts
+     - flat +0.526
+     - 0
+     - flat +0.087
+     - 0
+     - 0
+     - as SO7
+     - 0ab54c2
+   * - `SO8 <so8_clean_signoff_12.rst>`_
+     - both (clean run, release 1.2)
+     - sign-off with density, SIGNOFF PASS at both levels; project checks
+       pass; top supply pins found split afterwards
+     - +0.462, +1.309
+     - 0
+     - +0.092, +0.111
+     - 0
+     - 0
+     - as SO7
+     - b7e7794
+   * - `SO9 <so8_clean_signoff_12.rst>`_
+     - both (clean run, release 1.2)
+     - sign-off with density, SIGNOFF PASS at both levels; project checks
+       pass; supply pins as in release 1.1
+     - +0.462, +1.309
+     - 0
+     - +0.092, +0.111
+     - 0
+     - 0
+     - as SO7
+     - 34422ea
+   * - `R3 <r3_release_12.rst>`_
+     - both (release runs, release 1.2)
+     - sign-off ``--release`` with density, SIGNOFF PASS at both levels
+     - +0.462, +1.309
+     - 0
+     - +0.092, +0.111
+     - 0
+     - 0
+     - as SO7
+     - b9185d7, c43fd82
+   * - `X3 <x3_extra_rules_12.rst>`_
+     - both
+     - the kit's extra and density rules on the filled layouts
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0
+     - as SO7
+     - 34422ea
 
 Verification runs: `M1 <m1_mutants.rst>`_ and `M2 <m2_mutants.rst>`_
 (mutants and coverage at both levels), `G1 <g1_netlist_workload.rst>`_ (the
@@ -302,10 +355,17 @@ rebuilt both levels from an empty build folder with the bench of M3 and gave
 the same figures. `SO7 <so7_clean_signoff_11.rst>`_ is the clean run of release
 1.1, and wrote both levels' new figures into ``signoff.csv``; `R2
 <r2_release_11.rst>`_ are release 1.1's release runs on SO7's layouts, and
-`X2 <x2_extra_rules_11.rst>`_ ran the kit's extra rules on them.
+`X2 <x2_extra_rules_11.rst>`_ ran the kit's extra rules on them. Release 1.2
+fills both levels (`F2 <f2_fill_both_levels.rst>`_); `SO8 and SO9
+<so8_clean_signoff_12.rst>`_ are its clean runs with the density rules, SO9
+the one whose top is released and whose figures are in ``signoff.csv``, `R3
+<r3_release_12.rst>`_ its release runs, and `X3 <x3_extra_rules_12.rst>`_ the
+kit's extra rules on its filled layouts.
 
 Pictures: ``mvu_stripe_placed.png`` (P4) and ``mvu_top_placed.png`` (T1), made
 by ``scripts/picture.py`` from the placed DEFs, and ``mvu_stripe_routed.png``
-and ``mvu_top_routed.png`` (SO7, release 1.1), made by ``make pictures``
-from the final DEFs of the clean run. Macros and partitions are dark, standard cells
+and ``mvu_top_routed.png`` (SO9, release 1.2), made by ``make pictures``
+from the final DEFs of the clean run, with ``mvu_top_fill_metal2.png``, a
+window of the top's GDS around the first channel with Metal2 (blue) and its
+fill (orange). Macros and partitions are dark, standard cells
 are shaded by density, fill is left out.
