@@ -17,8 +17,9 @@ an empty build folder by ``make signoff SIGNOFF_FLAGS=--record`` in a clean
 checkout of commit 34422ea, which gave SIGNOFF PASS at both levels with the
 kit's density rules checked and passed every project check after them (run
 SO9). The release runs (``signoff run --release``, run R3) judged the same
-layouts, the partition's at commit b9185d7 and the top's at c43fd82, which
-change none of their inputs, and gave SIGNOFF PASS at both levels, with the
+layouts, the partition's at commit b9185d7 and the top's at c43fd82, neither
+of which changes an input of the layout it judged, and gave SIGNOFF PASS at
+both levels, with the
 planted faults caught, every recorded figure equal to SO9's and one pending
 row at each level (below). An earlier clean run at b7e7794 (SO8) also passed,
 but its top abstract carried the supply pins only on the straps' pieces in
