@@ -387,11 +387,11 @@ Throughput, latency and start-up
 At the ports the block takes one luma beat (two pixels of each frame) every
 cycle and gives one output beat (one pixel of each stripe) every two cycles.
 At 1,080 rows a frame is 1,088 line periods of 960 cycles, about 8.85 ms at
-118 MHz. Luma beats within a frame must be back to back, and
-``s_luma_tready`` stays high whenever the core is out of reset.
-``s_bvec_tready`` can fall while a stripe's vector queue is full.
-``m_vout_tready`` is expected high. A stall longer than the output FIFO's
-four entries loses beats, because the output timing never slips.
+118 MHz. Luma beats within a frame must be back to back, and ``s_luma_tready``
+stays high whenever the core is out of reset. ``s_bvec_tready`` can fall while
+a stripe's vector queue is full. ``m_vout_tready`` is expected high. A stall
+longer than the five beats held (the output register and four FIFO entries)
+loses beats, because the output timing never slips.
 
 Output row y starts exactly 9,600 cycles after the first beat of frame n+1 row
 y transferred, and its 480 beats follow one every two cycles. The sustained
@@ -401,8 +401,8 @@ workload of the bench measured 2.0 cycles per pixel and a latency of exactly
 After power-up the chip brings the block up in this order:
 
 1. Assert both resets with both clocks running, then release them in either
-   order. The core raises ``s_luma_tready`` and ``s_bvec_tready`` in the
-   first cycle after its reset ends.
+   order. The core raises ``s_luma_tready`` and ``s_bvec_tready`` from the
+   third rising ``clk`` edge after ``rst_n`` rises.
 2. The ring node sends its committed set to the core on its own, and after a
    ring reset that set holds the reset values. Firmware may write the penalty
    table and ``FRAME_ROWS`` meanwhile, since configuration writes are accepted

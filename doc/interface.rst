@@ -68,16 +68,19 @@ rows that use them (block row b is first used by output row 8b - 4). A vector
 frame that starts when no luma frame is waiting for vectors is discarded and
 sets ``TOP_FLAGS[2]``. A ``tlast`` missing at column 239, or present at
 another column, sets every stripe's ``stat_flags[3]``. Beats past the frame's
-last block row are dropped. A luma ``tuser`` ends the vector frame being
-accepted: its beats that transfer in the cycle of that ``tuser`` or later are
-dropped (see Frames cut short or running long).
+last block row are dropped, and their ``tlast`` is not checked. A luma
+``tuser`` ends the vector frame being accepted: its beats that transfer in the
+cycle of that ``tuser`` or later are dropped (see Frames cut short or running
+long).
 
 Vectors out. Output row y of a frame begins with the beat that transfers
 exactly 9,600 cycles after the transfer of the first beat of frame n+1 row y,
 and its 480 beats follow one every two cycles. ``tuser`` marks beat 0 of row
 0, ``tlast`` beat 479 of every row. While ``m_vout_tready`` is low, beats wait
-in a four-entry FIFO. A beat that finds the FIFO full is lost and sets
-``TOP_FLAGS[0]``. The timing of later beats does not slip.
+in a four-entry FIFO behind the output register, so five beats are held, and a
+beat that leaves the FIFO frees its entry for one that arrives in the same
+cycle. A beat that finds the FIFO full is lost and sets ``TOP_FLAGS[0]``. The
+timing of later beats does not slip.
 
 Port budgets in func: luma ports 3.8 ns, block-vector ports 4.2 ns, vector
 output ports 3.4 ns (inputs and ``tready`` alike), ring ports 20 ns on
@@ -92,11 +95,11 @@ in which ``tvalid`` and ``tready`` are both high. ``s_bvec_tready`` is a
 register and is high in cycle c+1 in either of two cases:
 
 * every stripe's ``bvec_ready`` is high in cycle c;
-* no vector frame is being accepted in cycle c, and no ``tuser`` beat
+* no vector frame is being accepted in cycle c, and no vector ``tuser`` beat
   transfers in cycle c. A vector frame is being accepted in cycle c when the
-  latest vector ``tuser`` beat that transferred before cycle c started a
-  frame that was accepted, and no luma ``tuser`` transferred after the cycle
-  of that beat and before cycle c.
+  latest vector ``tuser`` beat that transferred before cycle c started a frame
+  that was accepted, and no luma ``tuser`` transferred after the cycle of that
+  beat and before cycle c.
 
 So a discarded vector frame drains at full rate, and the first beat of a
 vector frame can transfer while a stripe's ready is low. The source's
@@ -266,7 +269,7 @@ address     name             access reset    meaning
 0x00-0x0F   ``PENALTY[i]``   RW     4 x i    13:0 penalty added for
                                              ``|luma - mean| >> 4 = i``
 0x10        ``FRAME_ROWS``   RW     1080     10:3 rows per frame, a multiple of 8
-                                             (16 to 1080); 2:0 read 0
+                                             (16 to 1080)
 0x11        ``CONTROL``      RW     0        write: 0 ``COMMIT`` (1 requests a commit),
                                              1 ``CLEAR_FLAGS`` (counts only with ``COMMIT``,
                                              and the commit then also clears the sticky
@@ -282,6 +285,8 @@ address     name             access reset    meaning
 0x20+2i     ``HIST_LO[i]``   RO     0        bin i, bits 15:0
 0x21+2i     ``HIST_HI[i]``   RO     0        bin i, bits 21:16 in 5:0
 =========== ================ ====== ======== ==============================================
+
+Bits outside the fields read 0, and writes to them are ignored.
 
 Bins i = 0 to 3 count winning candidate indices 0 to 3, and bins i = 4 to 19
 count cost bins 0 to 15.
@@ -341,8 +346,12 @@ core reset with a set written but not committed       the stripes keep the last 
                                                       automatic commit after the reset sends the
                                                       committed set, never the working registers, and
                                                       the written values wait for firmware's ``COMMIT``
-commit confirmed during a frame                       applied at line period 4 of the next frame, also
-                                                      when confirmed in line periods 0 to 3
+``COMMIT`` and a luma ``tuser``                       the set applies at line period 4 of the first frame
+                                                      whose ``tuser`` transfers after the ``ring_clk`` edge
+                                                      that samples ``COMMIT``'s data flit (a ``tuser``
+                                                      within one ``clk`` cycle of that edge may fall on
+                                                      either side), or of the first later frame that
+                                                      reaches line period 4
 commit raising ``FRAME_ROWS``, vector frame early     the stripes judge vector beats by the old R until
                                                       the set is applied at line period 4, so block rows
                                                       at or above the old R / 8 that arrive earlier are
@@ -404,15 +413,17 @@ Resets
 
 A core reset (``rst_n``) returns the core to its reset state: line store
 contents are kept but unused, the schedule queue, vector queues, field state,
-write queues, FIFO, histograms, snapshot flag, stripe configuration and all
-sticky core flags are cleared, and ``NEED_COMMIT`` rises. While it lasts,
-``s_luma_tready``, ``s_bvec_tready`` and ``m_vout_tvalid`` are low. After the
-release, luma beats are dropped up to the next ``tuser``, a vector frame is
-accepted only after a luma ``tuser``, and the ring node makes an automatic
-commit of its committed set, so the stripes return to the last set that
-firmware committed. Values written since that ``COMMIT`` stay in the working
-registers. The ring node keeps running through a core reset, and reads of
-status and flags show the reset values once they have crossed.
+write queues, FIFO, histograms, snapshot flag and all sticky core flags are
+cleared, the stripes return to the reset values of ``PENALTY`` and
+``FRAME_ROWS`` until the automatic commit is applied, and ``NEED_COMMIT``
+rises. While it lasts, ``s_luma_tready``, ``s_bvec_tready`` and
+``m_vout_tvalid`` are low. After the release, luma beats are dropped up to the
+next ``tuser``, a vector frame is accepted only after a luma ``tuser``, and
+the ring node makes an automatic commit of its committed set, so the stripes
+return to the last set that firmware committed. Values written since that
+``COMMIT`` stay in the working registers. The ring node keeps running through
+a core reset, and reads of status and flags show the reset values once they
+have crossed.
 
 A ring reset (``ring_rst_n``) returns the ring node's registers, the working
 registers and the committed set alike, to their reset values and drops a
@@ -425,8 +436,9 @@ after the reset ends, is handled. The node then commits its reset values. The
 core keeps running through a ring reset.
 
 Likewise the core's reset ends at the second rising ``clk`` edge after
-``rst_n`` rises. ``s_luma_tready`` and ``s_bvec_tready`` rise in the first
-cycle after that, so no beat transfers while the core is in reset.
+``rst_n`` rises. ``s_luma_tready`` and ``s_bvec_tready`` are high from the
+third rising ``clk`` edge after ``rst_n`` rises, so the first beat transfers at
+the fourth, and no beat transfers while the core is in reset.
 
 Test inputs
 -----------

@@ -309,18 +309,20 @@ the register ring into working registers of the ring node, which lives on
 set, which is all the core ever sees, and raises a request level toward the
 core. The core synchronizes it, copies the whole set into a staging copy in
 one cycle, and keeps the copy only if the synchronized request is still high
-four cycles later. It then applies the set at the next frame boundary (the
-start of line period 4 of the next luma frame, which lies between the previous
-frame's last output row and the next frame's first), or at once when no luma
-frame has started since the core's reset. Applying means writing every
-stripe's table and rows over ``cfg_wr``, ``cfg_addr`` and ``cfg_data``,
-clearing the sticky flags if ``CONTROL.CLEAR_FLAGS`` was set with the commit,
-and raising the acknowledge. The ring node drops the request when it sees the
-acknowledge, and the core drops the acknowledge when it sees the request low.
-The committed set changes only while no commit is pending, so it is stable
-whenever the request is high. The ring node refuses configuration writes while
-a commit that firmware requested is pending, and refuses ``COMMIT`` while any
-commit is pending.
+four cycles later. It then applies the set at line period 4 of the first luma
+frame whose ``tuser`` transfers after the ``ring_clk`` edge that raised the
+request, or of the first later frame that reaches line period 4 if that one is
+cut short before it (line period 4 lies between the previous frame's last
+output row and the frame's first). When no luma frame has started since the
+core's reset by the time the copy is kept, it applies the set at once.
+Applying means writing every stripe's table and rows over ``cfg_wr``,
+``cfg_addr`` and ``cfg_data``, clearing the sticky flags if
+``CONTROL.CLEAR_FLAGS`` was set with the commit, and raising the acknowledge.
+The ring node drops the request when it sees the acknowledge, and the core
+drops the acknowledge when it sees the request low. The committed set changes
+only while no commit is pending, so it is stable whenever the request is high.
+The ring node refuses configuration writes while a commit that firmware
+requested is pending, and refuses ``COMMIT`` while any commit is pending.
 
 After the reset of either domain alone, the committed set is sent again
 automatically, so the core always runs on the ring's committed set.
@@ -366,9 +368,9 @@ While the core is in reset, ``s_luma_tready`` and ``s_bvec_tready`` are low
 and ``m_vout_tvalid`` is low. After the release, luma beats are dropped up to
 the next ``tuser``, and the ring node is asked to commit. While the ring node
 is in reset it accepts and forwards no flit. A reset ends for its domain at
-the second rising edge after the reset input rises, and an access in the
-first cycle after that is handled (the interface description gives the exact
-edges).
+the second rising edge after the reset input rises. The ring node handles a
+flit in the first cycle after that, and the core's tready outputs rise one
+cycle later (the interface description gives the exact edges).
 
 In ``func``, ``scan_en`` and ``test_mode`` are 0. In ``shift`` both are 1 and
 both clocks run at 25 MHz from the tester. While ``scan_en`` is high, every
@@ -392,7 +394,7 @@ frame n window          3 lines x 5 words of 64 bits (with the prefetch)
 write queues            2 x 8 words
 vector queue            16 entries
 line schedule queue     10 entries
-EVALUATORS              2 (the parameter allows 2 or 3)
+EVALUATORS              2, the only value the schedule supports
 ======================= ================================================
 
 ``EVALUATORS`` was to be set after the first synthesis to bring the partition
