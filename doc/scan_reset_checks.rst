@@ -15,7 +15,8 @@ scan-shift-stripe  partition netlist, 4 chains
 scan-shift-top     top netlist with the partition's netlist in each of the
                    four instances, 19 chains
 reset-x-rtl        ``mvu_top`` RTL
-reset-x-netlist    synthesized netlists of the top and the partition
+reset-x-netlist    netlists of the top and the partition at the scan shift's
+                   stage
 sim-checks         the four runs above
 scan-shift-broken  partition netlist with two links of chain 1 crossed, must
                    fail
@@ -98,14 +99,17 @@ traffic goes on, and each is followed by the same traffic again.
 assertion to the end. An output that is X or Z in any sample fails the run, so
 the outputs must also be known while a reset is held.
 
-The netlist run takes both levels' synthesized netlists with the same cell
-models as the scan shift. Both runs use the kit's behavioural SRAM models.
+The netlist run takes both levels' netlists from the DEF of the scan shift's
+layout stage (``SCAN_STAGE``), so ``make signoff`` starts the final netlists,
+with their scan flops, clock trees and repair and hold buffers, from unknown
+state. It uses the same cell models as the scan shift. Both runs use the kit's
+behavioural SRAM models.
 
 =============================== ======= =========================================== ==========
 design                          result  samples                                     run time
 =============================== ======= =========================================== ==========
 ``mvu_top`` RTL                 pass    1,890, all known                            under 1 s
-synthesized netlists            pass    1,890, all known                            10 s
+final netlists                  pass    1,890, all known                            8 s
 RTL, one reset removed          fails   1,560 of 1,890 unknown (``m_vout_tvalid``   under 1 s
                                         from the first sample on)
 =============================== ======= =========================================== ==========
@@ -118,5 +122,5 @@ What the reset simulation does not cover:
   top-level testbench's job.
 - Unknowns hidden by the RTL. An ``if`` on an unknown condition takes its
   ``else`` branch in RTL, which the netlist run partly makes up for.
-- The layout netlist and timing. Reset recovery and removal are judged by
-  static timing.
+- Timing. The netlists run without delays, and reset recovery and removal
+  are judged by static timing.

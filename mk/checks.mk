@@ -97,7 +97,8 @@ scan-shift-broken: $(STRIPE)/$(SCAN_STAGE).odb $(SCAN_DIR)/stripe/mvu_scan_chain
 	$(call sim_check_fails,scan shift of mvu_stripe with crossed links,$(SCAN_DIR)/crossed,mvu_scan_tb)
 
 # four-state reset
-# The SRAMs run on the kit's behavioural models. The netlist run takes both levels' synthesized netlists.
+# The SRAMs run on the kit's behavioural models. The netlist run takes both levels' netlists of the
+# same layout stage as the scan shift, so the final ones under make signoff.
 RESET_DIR := $(SIM_DIR)/reset
 RESET_BENCH := tb/mvu_reset_tb.sv
 RESET_MACROS := +define+FUNCTIONAL $(KIT)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
@@ -111,11 +112,11 @@ reset-x-rtl: $(KIT)/kit.done
 		$(PYTHON) scripts/design_files.py design.json; echo $(RESET_BENCH); } > $(RESET_DIR)/rtl/files.f
 	$(call sim_check,four-state reset of mvu_top RTL,$(RESET_DIR)/rtl,mvu_reset_tb)
 
-reset-x-netlist: $(TOP)/synth.v $(STRIPE)/synth.v $(SIM_CELLS)
-	@mkdir -p $(RESET_DIR)/netlist
-	@printf '%s\n' $(RESET_MACROS) $(SIM_CELLS) tb/models/sg13g2_slgcp_1.v $(STRIPE)/synth.v $(TOP)/synth.v \
-		$(RESET_BENCH) > $(RESET_DIR)/netlist/files.f
-	$(call sim_check,four-state reset of mvu_top netlist,$(RESET_DIR)/netlist,mvu_reset_tb)
+reset-x-netlist: $(SCAN_DIR)/top/netlist.v $(SCAN_DIR)/stripe/netlist.v $(SIM_CELLS)
+	@mkdir -p $(RESET_DIR)/$(SCAN_STAGE)
+	@printf '%s\n' $(RESET_MACROS) $(SIM_CELLS) tb/models/sg13g2_slgcp_1.v $(SCAN_DIR)/stripe/netlist.v $< \
+		$(RESET_BENCH) > $(RESET_DIR)/$(SCAN_STAGE)/files.f
+	$(call sim_check,four-state reset of mvu_top netlist at $(SCAN_STAGE),$(RESET_DIR)/$(SCAN_STAGE),mvu_reset_tb)
 
 # A copy of the RTL in which m_vout_tvalid has lost its reset.
 reset-x-broken: $(KIT)/kit.done tests/cases/output_valid_without_reset.patch
