@@ -185,9 +185,12 @@ line period of A (the first eight, mid-frame or the last), then:
   beats of line period t from the ``tuser`` on, which its window reads in
   stripe 3, never arrive, so the vectors of stripe 3's lane in that row are
   not specified, and that stripe's ``stat_flags[0]`` may be set.
-* The line store is not cleared. B's line periods are written into the next
-  line slots, as after a complete frame, and A's words are not read again
-  once its last row that was sent has finished.
+* The line store is not cleared. When B's ``tuser`` transfers after 1 to
+  926 beats of A's line period t, B's line period 0 is written into the line
+  slot of period t, whose line no row that is sent reads. Otherwise it goes
+  into the next slot, as after a complete frame. B's later periods follow in
+  the next slots, and A's words are not read again once its last row that was
+  sent has finished.
 * A's vector frame, whether not started, partly received or complete, ends at
   T: its beats that transfer in cycle T or later are dropped, and the next
   vector frame to start is paired with B. The block rows of it that the stripes kept stay in

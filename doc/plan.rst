@@ -92,7 +92,8 @@ frame n lanes carry row t - 8 (for t >= 8). Lanes outside those ranges carry
 nothing and are not written.
 
 Each stripe counts line periods with a free-running index p, which does not
-restart at a frame. Data of line period p is stored as follows (q = p mod 20):
+restart at a frame. Each period also takes a line slot q (0 to 19), the one
+after the previous period's, and its data is stored as follows:
 
 ========= ============= ===================== ========================
 frame     bank          address               slots
@@ -103,8 +104,18 @@ n         (q + 2) mod 4 425 + j               one per bank, 4 lines
 
 Each bank holds six slots, 510 of its 512 words. The two lines written in one
 period go to different banks, and any three consecutive lines of either frame
-sit in three different banks. Because p runs on across frames, a new frame
-never overwrites a line that the previous frame's last output rows still read.
+sit in three different banks. Because the slots run on across frames, a new
+frame never overwrites a line that the previous frame's last output rows still
+read.
+
+A frame cut short inside a line period is the exception. When the next
+``tuser`` comes after 1 to 926 beats of line period t, the new frame's period 0
+takes period t's own slot, not the next one. The next slot holds the line of
+the period 19 before, which is the oldest line of the output row that started
+with period t (row t-10, or the previous frame's row R+t-10 for t < 10). That
+row is in progress until about 938 cycles into period t. Period t's own line
+is read only by rows that the cut drops. A ``tuser`` at beat 0 or after 927 or
+more beats takes the next slot.
 
 Output row y of a frame is computed during the line period ten periods after
 the one that carried its frame n+1 row. It reads frame n+1 rows y-9 to y+9 and
@@ -270,7 +281,9 @@ overflows. ``bvec_ready`` never falls for beats that the stripe drops.
 
 When an output row starts and the block rows it needs are not complete in the
 field, the stripe sets its sticky vector underrun flag (``stat_flags[1]``) and
-uses what the field holds.
+uses what the field holds. Each stripe counts the block rows written of each
+luma frame's vector frame, from zero at that luma frame's ``tuser``, and judges
+a row by its own frame's count.
 
 Frame pairing. Luma and vectors are separate streams, and only ``tuser``
 marks a frame in each. Each vector frame must start after its luma frame's

@@ -259,7 +259,7 @@ module mvu_stripe_line_schedule #(
 
     // checks, off during reset
     // verilator lint_off SYNCASYNCNET
-    no_overflow: assert property (@(posedge clk) disable iff (!rst_n) !(push && !fire && count == 4'(ENTRIES)));
+    no_overflow: assert property (@(posedge clk) disable iff (!rst_n) !(push && remaining - drop == 4'(ENTRIES)));
     // verilator lint_on SYNCASYNCNET
 
 endmodule

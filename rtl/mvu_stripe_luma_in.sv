@@ -49,6 +49,7 @@ module mvu_stripe_luma_in (
     logic        period_start;
     logic [5:0]  current_index;
     logic [4:0]  current_slot;
+    logic        slot_kept;
     logic [10:0] rows;
 
     assign active = beat_valid && (beat_sof || in_frame);
@@ -57,8 +58,13 @@ module mvu_stripe_luma_in (
     assign last_beat = !beat_sof && beat == LAST_BEAT;
     assign period_start = active && current_beat == 10'd0;
     assign current_index = period_start ? period_index + 6'd1 : period_index;
-    assign current_slot = !period_start ? slot : (slot == 5'd19 ? 5'd0 : slot + 5'd1);
+    assign current_slot = !period_start || slot_kept ? slot : (slot == 5'd19 ? 5'd0 : slot + 5'd1);
     assign rows = {block_rows, 3'b000};
+
+    // A tuser after 1 to 926 beats of a line period starts the new frame in that period's
+    // slot. The next slot holds the oldest line of the row still in progress, while the
+    // cut period's own line is read by no row that is sent.
+    assign slot_kept = beat_sof && in_frame && beat != 10'd0 && beat < 10'd927;
 
     // Frame n+1 lanes carry row t while t < R, frame n lanes carry row t - 8 from t = 8.
     logic next_lane_valid;

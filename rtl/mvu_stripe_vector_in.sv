@@ -117,16 +117,15 @@ module mvu_stripe_vector_in (
     assign dy_clamped = dy > 8'sd8 ? 5'sd8 : (dy < -8'sd8 ? -5'sd8 : 5'(dy));
     assign out_of_range = dx > 8'sd96 || dx < -8'sd96 || dy > 8'sd8 || dy < -8'sd8;
 
-    logic [44:0] push_entry;
+    logic [43:0] push_entry;
     assign push_entry = {current_frame,
-                         current_row == 8'd0,
                          current_column == first_column,
                          current_column == last_column,
                          field_base(current_slot) + current_column - column_base + 8'd13,
                          out_of_range, 2'b00, dy_clamped, beat_data[23:0]};
 
     // queue
-    logic [44:0] entries [ENTRIES];
+    logic [43:0] entries [ENTRIES];
     logic [3:0]  head;
     logic [3:0]  tail;
     logic [4:0]  count;
@@ -134,7 +133,7 @@ module mvu_stripe_vector_in (
 
     for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
         logic        gclk;
-        logic [44:0] stored;
+        logic [43:0] stored;
 
         mvu_clock_gate u_gate (
             .clk     (clk),
@@ -174,22 +173,20 @@ module mvu_stripe_vector_in (
 
     // head entry
     logic [1:0]  head_frame;
-    logic        head_row_zero;
     logic        head_first;
     logic        head_last;
     logic [7:0]  head_addr;
     logic [31:0] head_word;
     logic [1:0]  head_slot;
 
-    assign {head_frame, head_row_zero, head_first, head_last, head_addr, head_word} = entries[head];
+    assign {head_frame, head_first, head_last, head_addr, head_word} = entries[head];
     assign head_slot = head_addr >= 8'd170 ? 2'd2 : (head_addr >= 8'd85 ? 2'd1 : 2'd0);
 
     // slots of the field
     logic [2:0] slot_held;
     logic [5:0] slot_frame;
     logic [1:0] output_frame;
-    logic [1:0] written_frame;
-    logic [7:0] rows_written;
+    logic [7:0] rows_written [4];
 
     logic head_slot_held;
     assign head_slot_held = head_slot == 2'd2 ? slot_held[2] : (head_slot == 2'd1 ? slot_held[1] : slot_held[0]);
@@ -223,26 +220,27 @@ module mvu_stripe_vector_in (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            output_frame  <= 2'd0;
-            written_frame <= 2'd0;
-            rows_written  <= 8'd0;
+            output_frame <= 2'd0;
         end else begin
             output_frame <= frame_now;
-            if (pop && head_first && head_row_zero) begin
-                written_frame <= head_frame;
-                rows_written  <= 8'd0;
-            end else if (pop && head_last) begin
-                rows_written <= rows_written + 8'd1;
+        end
+    end
+
+    // Block rows written of each luma frame's vector frame. A luma frame starts with none,
+    // so one whose vector frame never comes, or comes short, is judged by its own count.
+    for (genvar f = 0; f < 4; f++) begin : g_rows_written
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                rows_written[f] <= 8'd0;
+            end else if (luma_start && luma_frame + 2'd1 == 2'(f)) begin
+                rows_written[f] <= 8'd0;
+            end else if (pop && head_last && head_frame == 2'(f)) begin
+                rows_written[f] <= rows_written[f] + 8'd1;
             end
         end
     end
 
-    // At a row start every block row it needs is complete, or the writer has moved on to
-    // the next vector frame.
-    logic [1:0] frames_ahead;
-    assign frames_ahead = written_frame - frame_now;
-    assign vector_underrun = row_start
-                          && !(frames_ahead == 2'd1 || (frames_ahead == 2'd0 && rows_written > row_needed));
+    assign vector_underrun = row_start && rows_written[frame_now] <= row_needed;
 
     // candidate field
     mvu_sram_256x32 u_field (

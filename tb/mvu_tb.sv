@@ -2507,6 +2507,156 @@ module mvu_tb;
         luma_ready_required = 1'b0;
     endtask
 
+    // The design's assertions check the line schedule, so a run that relies on them must
+    // have them on.
+    task automatic require_assertions();
+        bit active = 1'b0;
+        assert (1'b1) active = 1'b1;
+        if (!active) fail("the simulator runs without assertions, so the design's own checks cannot act");
+    endtask
+
+    // A cut at beat 500 of line period 12, between beats 1 and 926 of a line period from 9
+    // to R - 1. The schedule drops the rows of the frame that have not started while the
+    // next frame pushes its own, and must never overflow. Rows 0 to 2 are sent, and the
+    // next frame must run exact with a snapshot of its own counts.
+    task automatic run_cut_mid_frame();
+        frame_job frames[2];
+        table_t penalty = ordinary_penalty();
+
+        bring_up(16, penalty);
+        require_assertions();
+        luma_ready_required = 1'b1;
+        frames[0] = frame_under(16, penalty, null);
+        frames[1] = frame_under(16, penalty, frames[0]);
+        plan_cut(frames[0], 12 * LINE_BEATS + 500);
+        send(frames[0]);
+        send(frames[1]);
+
+        expect_cut(frames[0], frames[1], "cut at beat 500 of line period 12");
+        expect_flags_soon(16'h0, LENGTH_ERRORS, "after the cut at beat 500 of line period 12");
+        wait_outputs(frames[0]);
+        if (frames[0].rows_out != 3) fail($sformatf("%0d rows of the frame cut in line period 12 were sent, expected 3", frames[0].rows_out));
+        wait_outputs(frames[1]);
+        check_snapshot(frames[1]);
+        wait_idle();
+        expect_flags(16'h0, LENGTH_ERRORS, "after the frame that follows the cut in line period 12");
+        luma_ready_required = 1'b0;
+    endtask
+
+    // Random luma of its own in every frame, and half of the blocks at dy = -8, whose
+    // windows take in the oldest line that a row reads (row y - 9).
+    function automatic frame_job frame_reading_oldest_line(int rows, table_t penalty);
+        frame_job frame = new(frames_made, rows);
+        frames_made++;
+        frame.set_penalty(penalty);
+        fill_random(frame, rows);
+        foreach (frame.model.blocks[i]) begin
+            int dy = random_between(0, 1) == 1 ? -RANGE_Y : random_between(-RANGE_Y + 1, RANGE_Y);
+            frame.model.blocks[i] = make_block(random_between(-40, 40), dy, random_between(0, 255));
+        end
+        frame.evaluate();
+        return frame;
+    endfunction
+
+    // The vector frame starts 2,500 cycles after its luma tuser.
+    function automatic void send_vectors_late(frame_job frame);
+        vector_job late = vectors_of(frame);
+        late.start_beats = 2500;
+        luma_jobs.push_back(frame);
+        vector_jobs.push_back(late);
+    endfunction
+
+    // Rows in progress at a cut read the lines of their own frame to the end. Three tusers
+    // come while a row y is in progress whose oldest line, row y - 9, came 20 line periods
+    // before the next frame's line period 0 when the cut period is counted: at beat 1 of
+    // line period 1 after a whole frame (its row 23), at beat 1 of line period 28 (row 18)
+    // and at beat 100 of line period 21 (row 11). Each of these rows started 30, 30 or 129
+    // cycles before its tuser and must be sent whole with the model's vectors. R = 24 is the
+    // least frame height at which a row in progress in mid-frame has its oldest line inside
+    // the frame. Every frame after a cut starts its vector frame 2,500 cycles after its
+    // tuser, and the last frame runs whole.
+    task automatic run_cut_rows_in_progress();
+        frame_job frames[5];
+        table_t penalty = ordinary_penalty();
+        int rows = 24;
+
+        bring_up(rows, penalty);
+        luma_ready_required = 1'b1;
+        foreach (frames[i]) frames[i] = frame_reading_oldest_line(rows, penalty);
+        plan_cut(frames[1], LINE_BEATS + 1);
+        plan_cut(frames[2], (rows + 4) * LINE_BEATS + 1);
+        plan_cut(frames[3], 21 * LINE_BEATS + 100);
+        send(frames[0]);
+        send(frames[1]);
+        for (int i = 2; i < 5; i++) send_vectors_late(frames[i]);
+
+        // last row of a whole frame
+        expect_cut(frames[1], frames[2], "cut at beat 1 of line period 1");
+        if (frames[1].cut_cycle - last_row_start(frames[0]) != 30) begin
+            fail($sformatf("the last row of frame %0d started %0d cycles before the cut at beat 1 of line period 1, expected 30",
+                           frames[0].id, frames[1].cut_cycle - last_row_start(frames[0])));
+        end
+        wait_outputs(frames[0]);
+        check_snapshot(frames[0]);
+
+        // row in progress in the last line periods
+        expect_cut(frames[2], frames[3], "cut at beat 1 of line period 28");
+        wait_outputs(frames[2]);
+        if (frames[2].rows_out != 19) fail($sformatf("%0d rows of the frame cut in line period 28 were sent, expected 19", frames[2].rows_out));
+
+        // row in progress in mid-frame
+        expect_cut(frames[3], frames[4], "cut at beat 100 of line period 21");
+        wait_outputs(frames[3]);
+        if (frames[3].rows_out != 12) fail($sformatf("%0d rows of the frame cut in line period 21 were sent, expected 12", frames[3].rows_out));
+
+        wait_outputs(frames[4]);
+        check_snapshot(frames[4]);
+        wait_idle();
+        expect_flags(16'h0, LENGTH_ERRORS, "after the cuts with rows in progress");
+        luma_ready_required = 1'b0;
+    endtask
+
+    // A frame without vectors cut at beat 500, before its row 0 would start, while the last
+    // row of the whole frame ahead of it has still to start. The next frame's vector frame
+    // starts in the cycle after its tuser. Every row that starts has its block rows, so the
+    // stripes must set the length error alone, after the whole frame's last row and after
+    // the next frame's rows.
+    task automatic run_cut_without_vectors();
+        frame_job frames[3];
+        vector_job next_vectors;
+        table_t penalty = ordinary_penalty();
+
+        bring_up(16, penalty);
+        luma_ready_required = 1'b1;
+        frames[0] = frame_under(16, penalty, null);
+        frames[1] = frame_under(16, penalty, frames[0]);
+        frames[2] = frame_under(16, penalty, frames[1]);
+        plan_cut(frames[1], 500);
+        send(frames[0]);
+        luma_jobs.push_back(frames[1]);
+        luma_jobs.push_back(frames[2]);
+        next_vectors = vectors_of(frames[2]);
+        vector_jobs.push_back(next_vectors);
+
+        expect_cut(frames[1], frames[2], "frame without vectors cut at beat 500");
+        if (last_row_start(frames[0]) <= frames[1].cut_cycle + CUT_START_MARGIN) begin
+            fail($sformatf("the last row of frame %0d starts %0d cycles after the cut, by T + 4",
+                           frames[0].id, last_row_start(frames[0]) - frames[1].cut_cycle));
+        end
+        wait_outputs(frames[0]);
+        expect_flags_soon(16'h0, LENGTH_ERRORS, "after the last row of the whole frame ahead of a frame without vectors");
+        check_snapshot(frames[0]);
+        if (next_vectors.first_cycle != frames[2].tuser_cycle + 1) begin
+            fail($sformatf("the vector frame after the frame without vectors started %0d cycles after its luma tuser, not in the next cycle",
+                           next_vectors.first_cycle - frames[2].tuser_cycle));
+        end
+        wait_outputs(frames[2]);
+        check_snapshot(frames[2]);
+        wait_idle();
+        expect_flags(16'h0, LENGTH_ERRORS, "after the frame that follows a frame without vectors");
+        luma_ready_required = 1'b0;
+    endtask
+
     // DR-16: a vector frame cut short after block row 0 by a vector tuser, whose frame is
     // discarded; a vector frame held at block row 1 until the next luma tuser, so that its
     // later beats arrive from the cycle of that tuser on and are dropped; and a luma frame
@@ -2728,7 +2878,10 @@ module mvu_tb;
         // this block, all cases made one function that took 15 minutes to compile.
         case (test_name)
             "workload":    fork run_workload(); join
-            "dr1_banks":   fork run_banks(); join
+            "dr1_banks":   begin
+                fork run_banks(); join
+                fork run_cut_rows_in_progress(); join
+            end
             "dr2_vectors": begin
                 fork run_vectors(); join
                 fork run_vector_cut(); join
@@ -2741,9 +2894,13 @@ module mvu_tb;
                 fork run_gap(); join
                 fork run_frame_cut(); join
                 fork run_frame_long(); join
+                fork run_cut_mid_frame(); join
             end
             "edges":       fork run_edges(); join
-            "ring":        fork run_ring(); join
+            "ring":        begin
+                fork run_ring(); join
+                fork run_cut_without_vectors(); join
+            end
             "dr13_commit_states": fork run_commit_states(); join
             "dr14_half_set":      begin
                 fork run_half_set(); join
