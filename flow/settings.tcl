@@ -107,8 +107,10 @@ set repair_max_slew 0.8
 # and the bank signals leave the channels on Metal3 and Metal5 alone. Metal2 to Metal4
 # keep more of their capacity than the kit's usual reserve for that. A gcell has 15
 # Metal2 tracks, of which a 25% reserve leaves 11. At 30% it left 10, and the wires
-# that turn at the channels' mouths ran one track over on free tracks.
-set layer_adjustments {Metal2 0.25 Metal3 0.15 Metal4 0.15 Metal5 0.15}
+# that turn at the channels' mouths ran one track over on free tracks. Beside the
+# column, where every vertical wire passes, Metal4's 15% left the repair's buffers one
+# track over on two edges, so Metal4 keeps 10%.
+set layer_adjustments {Metal2 0.25 Metal3 0.15 Metal4 0.10 Metal5 0.15}
 # Detailed routing starts only from a global route with no overflow and within 1% of
 # the period.
 set route_overflow_limit 0
