@@ -253,11 +253,13 @@ cycle        stage
 
 Every pixel passes these eleven register stages from the bank read to the
 partition port. A pixel whose window words were all read earlier takes them
-from the stream registers at stage 2. The running minimum is the one
-single-cycle loop (a 14-bit compare and a select of cost, vector and
-candidate index) and shares its cycle with nothing else. The pair of the
-pixel's first cycle (candidates 0 and 1) enters the minimum first, so on equal
-cost it keeps the lower index.
+from the stream registers at stage 2. The first pixel of a row is read last
+before its evaluation: its vector is at the partition port 11 cycles after the
+last read of the row-start window, which is the most the partition may take.
+The running minimum is the one single-cycle loop (a 14-bit compare and a
+select of cost, vector and candidate index) and shares its cycle with nothing
+else. The pair of the pixel's first cycle (candidates 0 and 1) enters the
+minimum first, so on equal cost it keeps the lower index.
 
 Candidate field and block vectors
 ---------------------------------

@@ -17,13 +17,17 @@ scan-shift-top     top netlist with the partition's netlist in each of the
 reset-x-rtl        ``mvu_top`` RTL
 reset-x-netlist    netlists of the top and the partition at the scan shift's
                    stage
-sim-checks         the four runs above
+partition-latency  the bench's workload run on the RTL, with stripe 0's
+                   banks and result port watched
+sim-checks         the five runs above
 scan-shift-broken  partition netlist with two links of chain 1 crossed, must
                    fail
 reset-x-broken     RTL with the reset of ``m_vout_tvalid`` removed, must fail
+partition-latency- RTL whose stripe result leaves one cycle late, must fail
+broken
 ================== ==========================================================
 
-``make test-checks`` runs the two bad inputs along with the other checks' own.
+``make test-checks`` runs the three bad inputs along with the other checks' own.
 
 Scan shift
 ----------
@@ -124,3 +128,35 @@ What the reset simulation does not cover:
   ``else`` branch in RTL, which the netlist run partly makes up for.
 - Timing. The netlists run without delays, and reset recovery and removal
   are judged by static timing.
+
+Partition latency
+-----------------
+
+The requirements allow a partition at most 11 cycles from a window's SRAM
+read to the pixel's vector at the partition port. The bench's workload run,
+built with ``PARTITION_PROBES`` defined, watches stripe 0's four banks and its
+result port from inside the design, which the sign-off command's bench run
+does not allow, so only this target builds it. The first pixel of a row is the
+one whose window is read last: the row-start window reads the four streams'
+new pairs in its eight cycles, right after the frame n prefetch. For each of
+the workload's 64 rows the run counts the cycles from the clock edge that
+registers the window's eighth read into a bank to the edge that loads the
+row's first vector into the partition's output register, and fails when the
+worst exceeds 11 or when a row cannot be traced.
+
+=============================== ======= =========================================== ==========
+design                          result  figure                                      run time
+=============================== ======= =========================================== ==========
+``mvu_top`` RTL                 pass    11 cycles, worst of 64 rows                 3 s
+RTL, result one cycle late      fails   12 cycles                                   4 s
+=============================== ======= =========================================== ==========
+
+What the latency run does not cover:
+
+- Stripes 1 to 3 and the netlists. The probes name RTL signals of stripe 0,
+  and every stripe runs the same schedule.
+- Pixels whose window words were read earlier. They wait in the stream
+  registers, so their time from the read to the port is longer, and the
+  figure stands for the pipeline from the last read to the port.
+- Counting. The figure counts the cycles between the two clock edges. Counted
+  as register stages, both ends included, it is 12.

@@ -6,9 +6,9 @@ include tools/sim.mk
 SIM_DIR := $(BUILD)/scansim
 
 .PHONY: sim-checks scan-shift scan-shift-stripe scan-shift-top scan-shift-broken \
-	reset-x reset-x-rtl reset-x-netlist reset-x-broken
+	reset-x reset-x-rtl reset-x-netlist reset-x-broken partition-latency partition-latency-broken
 
-sim-checks: scan-shift reset-x
+sim-checks: scan-shift reset-x partition-latency
 
 # verdicts
 VERDICT := ^(scan shift|reset check)
@@ -129,5 +129,43 @@ reset-x-broken: $(KIT)/kit.done tests/cases/output_valid_without_reset.patch
 		echo $(RESET_BENCH); } > $(RESET_DIR)/broken/files.f
 	$(call sim_check_fails,four-state reset of mvu_top RTL without one reset,$(RESET_DIR)/broken,mvu_reset_tb)
 
-# Both checks must fail on their bad inputs under tests/cases.
-test-checks: scan-shift-broken reset-x-broken
+# partition latency
+# The bench's workload run with PARTITION_PROBES defined watches stripe 0's banks and result
+# port, and fails when a row's first vector leaves the partition more than 11 cycles after
+# the last read of its row-start window.
+LATENCY_DIR := $(SIM_DIR)/latency
+LATENCY_FILES = +define+PARTITION_PROBES $(RESET_MACROS) tb/models/sg13g2_slgcp_1.v
+
+# $(call latency_run,DIR,RTL_DIR): the workload run on the RTL under RTL_DIR
+define latency_run
+	@mkdir -p $(1)
+	@{ printf '%s\n' $(LATENCY_FILES); $(PYTHON) scripts/design_files.py design.json | sed 's|^rtl/|$(2)/|'; \
+		echo model/mvu_ref_pkg.sv; echo tb/mvu_tb.sv; } > $(1)/files.f
+	@$(call simulate,$(1)/files.f,mvu_tb,$(1)/sim.log); echo $$? > $(1)/exit
+endef
+
+partition-latency: $(KIT)/kit.done
+	$(call latency_run,$(LATENCY_DIR)/rtl,rtl)
+	@if grep -qx 0 $(LATENCY_DIR)/rtl/exit && grep -q "^BENCH PASS" $(LATENCY_DIR)/rtl/sim.log \
+		&& grep -q "^partition latency: " $(LATENCY_DIR)/rtl/sim.log; then \
+		sed -n 's/^partition latency: /partition latency of mvu_stripe: PASS, /p' $(LATENCY_DIR)/rtl/sim.log; \
+	else \
+		grep -E "^(ERROR|partition latency)" $(LATENCY_DIR)/rtl/sim.log | head -5; tail -3 $(LATENCY_DIR)/rtl/sim.log; \
+		echo "partition latency of mvu_stripe: FAIL, log in $(LATENCY_DIR)/rtl/sim.log"; exit 1; \
+	fi
+
+# A copy of the RTL whose stripe result leaves one cycle late.
+partition-latency-broken: $(KIT)/kit.done tests/cases/result_one_cycle_late.patch
+	@rm -rf $(LATENCY_DIR)/late
+	@mkdir -p $(LATENCY_DIR)/late
+	@cp -r rtl $(LATENCY_DIR)/late/rtl
+	@patch -s -p1 -d $(LATENCY_DIR)/late < tests/cases/result_one_cycle_late.patch
+	$(call latency_run,$(LATENCY_DIR)/late,$(LATENCY_DIR)/late/rtl)
+	@if ! grep -q "^BENCH FAIL" $(LATENCY_DIR)/late/sim.log || ! grep -q "^partition latency: 12 cycles" $(LATENCY_DIR)/late/sim.log; then \
+		tail -5 $(LATENCY_DIR)/late/sim.log; echo "partition latency: the check passed a result one cycle late"; exit 1; \
+	fi
+	@grep -h "^partition latency" $(LATENCY_DIR)/late/sim.log
+	@echo "partition latency of mvu_stripe with the result one cycle late: FAIL, as it must"
+
+# The checks must fail on their bad inputs under tests/cases.
+test-checks: scan-shift-broken reset-x-broken partition-latency-broken

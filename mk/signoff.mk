@@ -44,7 +44,7 @@ signoff-top: signoff-stripe handoff-top final-top
 	$(SIGNOFF) run signoff/mvu_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 signoff: signoff-top flat-timing check-withdrawn
-	$(MAKE) scan-shift reset-x SCAN_STAGE=final
+	$(MAKE) scan-shift reset-x partition-latency SCAN_STAGE=final
 	$(MAKE) stages-stripe clock-stripe
 	@cat $(TOP)/reports/6_1_final_summary.rpt
 

@@ -1022,6 +1022,86 @@ module mvu_tb;
         end
     endfunction
 
+`ifdef PARTITION_PROBES
+    // partition latency
+    // Stripe 0's bank pins and result port are watched from inside the design, so this part
+    // is built only with PARTITION_PROBES defined. Elsewhere the bench keeps to the ports, as
+    // it must for the netlist runs.
+    // The row-start window reads the four streams' new pairs in its eight cycles, straight
+    // after the frame n prefetch, so its eighth read fetches the last word of the row's first
+    // pixel. Inputs seen at a falling edge are registered into the bank at the next rising
+    // edge, and a result seen there was registered at the edge before. The figure is the
+    // number of cycles between those two edges.
+    localparam logic [8:0] FRAME_N_BASE = 9'd425;
+    localparam int WINDOW_CYCLES = 8;
+    localparam int LATENCY_LIMIT = 11;
+
+    bit     latency_watch = 1'b0;
+    bit     frame_n_read_before = 1'b0;
+    int     window_reads = 0;
+    longint window_last_read = -1;
+    bit     result_in_row = 1'b0;
+    int     latency_rows = 0;
+    longint latency_worst = 0;
+
+    always @(negedge clk) if (latency_watch) watch_partition();
+
+    function automatic void watch_partition();
+        logic [3:0] enable;
+        logic [3:0] write;
+        logic [8:0] address[4];
+        bit stream_read = 1'b0;
+        bit frame_n_read = 1'b0;
+
+        enable = {dut.u_stripe0.u_store.g_bank[3].u_bank.enable, dut.u_stripe0.u_store.g_bank[2].u_bank.enable,
+                  dut.u_stripe0.u_store.g_bank[1].u_bank.enable, dut.u_stripe0.u_store.g_bank[0].u_bank.enable};
+        write = {dut.u_stripe0.u_store.g_bank[3].u_bank.write, dut.u_stripe0.u_store.g_bank[2].u_bank.write,
+                 dut.u_stripe0.u_store.g_bank[1].u_bank.write, dut.u_stripe0.u_store.g_bank[0].u_bank.write};
+        address[0] = dut.u_stripe0.u_store.g_bank[0].u_bank.addr;
+        address[1] = dut.u_stripe0.u_store.g_bank[1].u_bank.addr;
+        address[2] = dut.u_stripe0.u_store.g_bank[2].u_bank.addr;
+        address[3] = dut.u_stripe0.u_store.g_bank[3].u_bank.addr;
+        for (int bank = 0; bank < 4; bank++) begin
+            if (enable[bank] === 1'b1 && write[bank] === 1'b0) begin
+                if (address[bank] >= FRAME_N_BASE) frame_n_read = 1'b1;
+                else stream_read = 1'b1;
+            end
+        end
+
+        // row-start windows
+        if (stream_read && (frame_n_read_before || window_reads > 0)) window_reads++;
+        else window_reads = 0;
+        if (window_reads == WINDOW_CYCLES) begin
+            window_last_read = cycle + 1;
+            window_reads = 0;
+        end
+        frame_n_read_before = frame_n_read;
+
+        // first results of rows
+        if (dut.u_stripe0.res_valid === 1'b1) begin
+            if (!result_in_row) begin
+                if (window_last_read < 0) begin
+                    fail("stripe 0 sent the first result of a row with no row-start window read before it");
+                end else begin
+                    longint cycles = cycle - window_last_read;
+                    if (cycles > latency_worst) latency_worst = cycles;
+                    latency_rows++;
+                    window_last_read = -1;
+                end
+            end
+            result_in_row = dut.u_stripe0.res_eol !== 1'b1;
+        end
+    endfunction
+
+    function automatic void report_partition_latency(int rows);
+        $display("partition latency: %0d cycles from bank read to partition port, worst of %0d rows", latency_worst, latency_rows);
+        if (latency_rows == 0) fail("no row of stripe 0 was traced from its bank read to the partition port");
+        else if (latency_worst > LATENCY_LIMIT) fail($sformatf("stripe 0 takes %0d cycles from a bank read to the partition port, more than %0d",
+                                                             latency_worst, LATENCY_LIMIT));
+        if (latency_rows != rows) fail($sformatf("%0d rows of stripe 0 were traced, expected %0d", latency_rows, rows));
+    endfunction
+`endif
+
     // register ring
     // Each flit driven on a falling edge must come back on ring_out one ring
     // cycle later, unchanged or, for this node, replaced by its response.
@@ -1419,6 +1499,9 @@ module mvu_tb;
         frame_job first;
         frame_job second;
         bring_up(32, ordinary_penalty());
+`ifdef PARTITION_PROBES
+        latency_watch = 1'b1;
+`endif
         first = new_frame(32);
         fill_motion(first, null, 32);
         first.evaluate();
@@ -1435,6 +1518,9 @@ module mvu_tb;
         expect_flags(16'h0, 16'h0, "after the workload");
         if (rows_checked != 64) fail($sformatf("%0d whole rows were measured, expected 64", rows_checked));
         print_figures();
+`ifdef PARTITION_PROBES
+        report_partition_latency(64);
+`endif
     endtask
 
     // DR-1: block rows 0 and 1 at (0, +1), so output rows 0 to 11 have every candidate
