@@ -171,7 +171,10 @@ named by their plusargs (the bench is tb/mvu_tb.sv).
        vector frame's slots are released. The next frame runs exactly, and
        ``stat_flags[2]`` tells firmware.
      - ``+test=dr4_gap`` (after its gap case, cuts in line periods 0, 1
-       and 2, in mid-frame and in the last line period, then a whole frame);
+       and 2, in mid-frame and in the last line period, then a whole frame,
+       and a cut at beat 500 of line period 12 with ten rows waiting);
+       ``+test=dr1_banks`` (after its case, three cuts inside a line period
+       while a row that is sent still reads its oldest line, run M6);
        ``+test=dr14_half_set`` (after its case, run M2's ring reset under 16
        rows, the cut frames that follow and firmware's set again);
        ``+test=dr3_resets`` (after its resets, a ring reset while a
@@ -185,7 +188,9 @@ named by their plusargs (the bench is tb/mvu_tb.sv).
      - Each vector frame takes the number of the luma frame it is paired
        with.
      - ``+test=dr2_vectors`` (after its vector cases, a luma frame without
-       vectors, then a whole frame)
+       vectors, then a whole frame); ``+test=ring`` (after its case, a frame
+       without vectors cut before its row 0, with no underrun flag for the
+       rows around it, run M6)
    * - DR-17
      - The histograms of a frame cut short before its last row were carried
        into the next frame's counts and snapshot.

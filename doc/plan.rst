@@ -109,13 +109,13 @@ frame never overwrites a line that the previous frame's last output rows still
 read.
 
 A frame cut short inside a line period is the exception. When the next
-``tuser`` comes after 1 to 926 beats of line period t, the new frame's period 0
-takes period t's own slot, not the next one. The next slot holds the line of
-the period 19 before, which is the oldest line of the output row that started
-with period t (row t-10, or the previous frame's row R+t-10 for t < 10). That
-row is in progress until about 938 cycles into period t. Period t's own line
-is read only by rows that the cut drops. A ``tuser`` at beat 0 or after 927 or
-more beats takes the next slot.
+``tuser`` comes after 1 to 926 beats of line period t, the new frame's period
+0 takes period t's own slot, not the next one. The next slot holds the line of
+the period 19 before, which the output row that started with period t (row
+t-10, or the previous frame's row R+t-2 for t = 0 and 1) reads as its oldest
+line when that line lies in its frame, until about 938 cycles into period t.
+Period t's own line is read only by rows that the cut drops. A ``tuser`` at
+beat 0 or after 927 or more beats takes the next slot.
 
 Output row y of a frame is computed during the line period ten periods after
 the one that carried its frame n+1 row. It reads frame n+1 rows y-9 to y+9 and
