@@ -2,36 +2,38 @@ Magdalena-MVU integration notes
 ===============================
 
 The chip sees Magdalena-MVU as one hard block, ``mvu_top``. It is a
-rectangle of 2.82:1 with the four stripe partitions (``u_stripe0`` to
+rectangle of 2.83:1 with the four stripe partitions (``u_stripe0`` to
 ``u_stripe3``, all of master ``mvu_stripe``) in a row from west to east and a
 band of the top's own logic, 34 rows high, along the north edge. Luma and
 block vectors enter on the west edge, per-pixel vectors leave on the east
 edge, and the register ring, clocks, resets and test ports sit on the north
 edge. The block runs on two asynchronous clocks, ``clk`` at 118 MHz and
 ``ring_clk`` at 25 MHz, and takes its supply on TopMetal2. The outline is
-6,042.24 x 2,139.48 um, or 12,927,252 um2 (run SO9). Each partition is
-1,470.24 x 1,954.26 um, or 2,873,231 um2, with a core of 1,450.08 x
-1,931.58 um at 52.9% routed utilization (run SO9).
+6,044.16 x 2,139.48 um, or 12,931,359 um2 (run SO10). Each partition is
+1,470.72 x 1,954.26 um, or 2,874,169 um2, with a core of 1,450.56 x
+1,931.58 um at 52.9% routed utilization (run SO10).
 
 The function and the port protocols are specified in the implementation
 plan and in the interface description. Every figure here names the run in
-runs/ that produced it. These notes go with release 1.2, the commit tagged
-``release-1.2``. Its layouts are those of the clean run of ``make signoff``
-at commit 34422ea, which gave SIGNOFF PASS at both levels with the kit's
-density rules checked (run SO9), and its release runs passed at both levels
-on the same layouts (run R3). At the top: setup +1.309 ns, hold +0.111 ns,
-static IR drop 0.105% or 1.25 mV (an estimate on the partitions' abstracts),
-workload power 174.3 mW for the block (an estimate for the same reason).
+runs/ that produced it. These notes go with release 1.3, the commit tagged
+``release-1.3``. Its layouts are those of the clean run of ``make signoff``
+at commit c4457ca, which gave SIGNOFF PASS at both levels with the kit's
+density rules checked (run SO10), and its release runs passed at both levels
+on the same layouts (run R4). At the top the sign-off gave +1.806 ns of setup
+slack, +0.093 ns of hold slack, a static IR drop of 0.087% (1.04 mV) and a
+workload power of 174.6 mW for the block. All four are estimates, because
+they rest on the partition's views and abstract.
 
-Release 1.2 fills the block to the kit's density minimums at both levels
-(see Fill and density). Its function, ports, pins, outline and supply straps
-are release 1.1's, and the abstracts' pins are the same rectangles. The
-partition's abstract now also obstructs TopMetal2 over its fill bands, and
-the top gained 43 hold buffers on its data and scan inputs. Release 1.1
-changed the function where frames are cut short or run long (see
-Throughput, latency and start-up) and widened the meaning of
-``stat_flags[2]`` (see Registers); release 1.0's outline is 1.92 um narrower,
-so the chip takes the outline and pins from release 1.1's or 1.2's LEF.
+Release 1.3 mends three faults of the stripe that showed only with frames cut
+short inside a line period, and both levels were laid out again on the
+released floorplans, grids and clock structures. The outlines grew a little
+and the pins of both abstracts moved with them (see Pins and port budgets),
+and the top's hold ECO added 93 hold buffers (43 in release 1.2). Release 1.2
+filled the block to the kit's density minimums at both levels (see Fill and
+density) and made the partition's abstract obstruct TopMetal2 over its fill
+bands. Release 1.1 changed the function where frames are cut short or run
+long (see Throughput, latency and start-up) and widened the meaning of
+``stat_flags[2]`` (see Registers).
 
 Hand-off views
 --------------
@@ -43,7 +45,7 @@ partition first. Every view of a level is in its hand-off folder,
 ``build/mvu_stripe/handoff`` or ``build/mvu_top/handoff`` in the checkout.
 
 =============== ========================================= =========================================
-view            partition ``mvu_stripe`` (run SO9)        top ``mvu_top`` (run SO9)
+view            partition ``mvu_stripe`` (run SO10)       top ``mvu_top`` (run SO10)
 =============== ========================================= =========================================
 GDS             ``mvu_stripe.gds``, filled                ``mvu_top.gds``, filled, with the four
                                                           partitions merged
@@ -63,7 +65,7 @@ SDC             ``mvu_stripe.func.sdc``,                  ``mvu_top.func.sdc``,
 ``make check-withdrawn`` scans every netlist, LEF, Liberty, DEF, GDS, SPEF and
 SDC of both hand-off folders, the top's copy of the partition views and both
 final DEFs for the withdrawn 1024x64 SRAM. It fails if any of them names it,
-or if a view of the hand-off is missing. On the views of run SO9 it passed:
+or if a view of the hand-off is missing. On the views of run SO10 it passed:
 2 netlists, 3 LEF, 9 Liberty, 2 DEF, 2 GDS, 2 SPEF and 4 SDC files read, none
 naming the withdrawn shape.
 
@@ -76,18 +78,18 @@ A few points matter when the views are read:
   driving cell is not counted twice. The top's view at a corner reads the
   partition's view at the same corner, so the top's Liberty rests on an
   abstract and its figures are estimates. Setup and hold in the top view's
-  own session were +1.192 and +0.368 ns at slow, +2.224 and +0.182 ns at
-  typical, and +2.767 and +0.076 ns at fast (run SO9).
+  own session were +1.797 and +0.324 ns at slow, +2.571 and +0.186 ns at
+  typical, and +3.025 and +0.086 ns at fast (run SO10).
 - The chip can also time the block flat from both netlists and both SPEF
   files, with each partition's SPEF read by its instance path, as the flat
-  timing run does (``make flat-timing``, run SO9).
+  timing run does (``make flat-timing``, run SO10).
 - The ``.clock`` file gives the partition's mean register clock latency at
   that corner. The partition's Liberty view counts insertion delay from the
   banks' early clock to the latest register, so a level above balances
   against this figure instead. Like the Liberty view, it is read from an
-  ideal edge at the clock pin: 1.647 ns at slow and 0.781 ns at fast, where
+  ideal edge at the clock pin: 1.622 ns at slow and 0.758 ns at fast, where
   the functional SDC, which also counts the clock port's driving cell, gives
-  1.714 and 0.805 ns from the same SPEF (run SO9). The chip's own driver and
+  1.676 and 0.778 ns from the same SPEF (run SO10). The chip's own driver and
   slew at the pin come on top.
 - The SDC files of both levels are written out on the built clock tree, with
   every port delay resolved against a register clock pin, and source nothing.
@@ -143,26 +145,26 @@ which costs the paths into the partitions nothing.
 ====================================== ===================== =====================
 figure                                 slow                  fast
 ====================================== ===================== =====================
-partition registers, mean latency at   1.714 ns (run SO9)    0.805 ns (run SO9)
+partition registers, mean latency at   1.676 ns (run SO10)   0.778 ns (run SO10)
 the partition's clock pin
-the same in sign-off, with 5% OCV      1.714 ns (run SO9)    0.748 ns (run SO9)
+the same in sign-off, with 5% OCV      1.674 ns (run SO10)   0.728 ns (run SO10)
 derates, without the fill
-partition register skew                0.154 ns (run SO9)    0.089 ns (run SO9)
-partition port register skew in        0.066 ns (run SO9)    0.024 ns (run SO7)
+partition register skew                0.158 ns (run SO10)   0.084 ns (run SO10)
+partition port register skew in        0.087 ns (run SO10)   0.045 ns (run SO10)
 sign-off
-partition registers less the top's,    -0.183 to -0.053 ns   -0.015 to +0.041 ns
-mean latency                           (run SO9)             (run SO9)
+partition registers less the top's,    -0.146 to -0.060 ns   -0.010 to +0.019 ns
+mean latency                           (run SO10)            (run SO10)
 ====================================== ===================== =====================
 
-The sign-off command's own clock figures at the top, with its 5% derates
-(run SO9): clock arrival of ``clk`` 2.718 ns at slow and 1.210 ns at fast, of
-``ring_clk`` 1.146 ns and 0.481 ns; clock skew 0.199 ns, port skew 0.116 ns
-and clock slew 65.8 ps. The port skew is the spread of the port registers'
-clock about their mean at slow; the budgets below count from the mean. The
-project's clock figures of the same layout, without derates, put the top's
-registers at 2.470 to 2.606 ns (mean 2.534 ns) at slow and 1.078 to 1.159 ns
-(mean 1.123 ns) at fast (run SO9). The partitions' registers come earlier at
-slow than in release 1.1, since the fill slows the top's own branches more.
+The sign-off command gives its own clock figures at the top, with its 5%
+derates (run SO10). The clock of ``clk`` arrives at 2.840 ns at slow and
+1.217 ns at fast, and that of ``ring_clk`` at 1.227 ns and 0.534 ns. The clock
+skew is 0.162 ns and the clock slew 65.7 ps. The port skew of ``clk``, the
+spread of the port registers' clock about their mean, is 0.058 ns at slow
+(0.068 ns at typical, the largest), and the budgets below count from that
+mean. The project's clock figures of the same layout, without derates, put
+the top's registers at 2.677 to 2.787 ns (mean 2.718 ns) at slow and 1.161
+to 1.232 ns (mean 1.207 ns) at fast (run SO10).
 
 Each domain has its own active-low reset (``rst_n``, ``ring_rst_n``). A reset
 is asserted asynchronously and released through a two-stage synchronizer of
@@ -185,21 +187,21 @@ In functional use both test inputs must be tied or driven to 0.
 ============= ============= ============ =========== ===================================
 chains        clock         flops each   ends        contents
 ============= ============= ============ =========== ===================================
-0 to 15       ``clk``       2,202 or     north edge  stripe k on chains 4k to 4k+3
-                            2,203
+0 to 15       ``clk``       2,203 or     north edge  stripe k on chains 4k to 4k+3
+                            2,204
 16            ``clk``       936          north edge  top, west half of the band
 17            ``clk``       936          north edge  top, east half of the band
 18            ``ring_clk``  547          north edge  ring node
 ============= ============= ============ =========== ===================================
 
-The chain lengths are the lists that stitching wrote in run SO9: each
-partition's chains hold 2,202, 2,202, 2,202 and 2,203 flops (2,200 each in
-release 1.0, before the nine flops of release 1.1). The ring chain grew from
-314 flops when the committed set was added. The scan shift simulation
-described in "Scan shift and reset simulations" passed on all 19 chains of
-the final netlists in run SO9 at commit 34422ea. A full load takes 2,203
-shift cycles, 88.1 us at 25 MHz. No chain mixes the clocks, and no chain
-ends on a synchronizer's first stage.
+The chain lengths are the lists that stitching wrote in run SO10. Each
+partition's chains hold 2,203, 2,204, 2,204 and 2,204 flops (2,200 each in
+release 1.0, before the nine flops of release 1.1 and the six of release
+1.3). The ring chain grew from 314 flops when the committed set was added.
+The scan shift simulation described in "Scan shift and reset simulations"
+passed on all 19 chains of the final netlists in run SO10 at commit c4457ca.
+A full load takes 2,204 shift cycles, 88.2 us at 25 MHz. No chain mixes the
+clocks, and no chain ends on a synchronizer's first stage.
 
 Pins and port budgets
 ---------------------
@@ -210,6 +212,15 @@ test-mode pins sit within 150 um of the middle of the north edge. The scan
 pins of chains 0 to 15 sit within 30 um of the partition pins that they feed.
 Chain 16 starts at the west end of the band and chain 17 ends at its east
 end.
+
+In release 1.3 the partition came out one site (0.48 um) wider, since the
+floorplan sizes its core from the synthesized cells, and the top 1.92 um
+wider with it. The pin names are release 1.2's, but the pins moved with the
+outlines. Against release 1.2's views rebuilt from its tag, 59 of the
+partition's 148 pins and 157 of the top's 220 pins have other rectangles.
+For example, the top's ``clk`` pin moved by 0.96 um along the north edge, and
+the east edge's pins moved by 1.92 um in x and some also in y. The chip must
+therefore take the outline and pins from release 1.3's LEF.
 
 =================== ====================================== ======= ========= ==================
 interface           ports                                  edge    func (ns) neighbour
@@ -253,11 +264,11 @@ Power
 =========== =============================== =============================== ======= =================
 level       grid                            supply pins                     share   static drop
 =========== =============================== =============================== ======= =================
-partition   Metal1 rails, Metal5 straps     ``VDD``, ``VSS`` on TopMetal1,  2.0%    0.119%, 1.43 mV
-            over cells and macros,          vertical straps 2.2 um wide,            (run SO9)
+partition   Metal1 rails, Metal5 straps     ``VDD``, ``VSS`` on TopMetal1,  2.0%    0.081%, 0.97 mV
+            over cells and macros,          vertical straps 2.2 um wide,            (run SO10)
             TopMetal1 straps                each net at 75.6 um pitch
-top         Metal1 rails in the band,       ``VDD``, ``VSS`` on TopMetal2,  1.0%    0.105%, 1.25 mV
-            TopMetal1 and TopMetal2 mesh,   horizontal straps 4.0 um wide,          (run SO9, an
+top         Metal1 rails in the band,       ``VDD``, ``VSS`` on TopMetal2,  1.0%    0.087%, 1.04 mV
+            TopMetal1 and TopMetal2 mesh,   horizontal straps 4.0 um wide,          (run SO10, an
             TopMetal2 across the            each net at 60 um pitch                 estimate)
             partitions' TopMetal1 pins
 =========== =============================== =============================== ======= =================
@@ -273,15 +284,15 @@ its pins, so each one must be connected.
 The two shares add to the 3% per rail that the block may drop, measured from
 its TopMetal2 pins with the supply taken as ideal there. The chip's own drop
 from its pads to those pins therefore comes on top, and the chip must budget
-it outside the block's 3%. The partition's static drop is 0.119% of the rail
-(1.43 mV, run SO9), at a buffer near its south-east corner, so it uses
-little of its share (release 1.0: 0.047%). The top's static drop is 0.105% (1.25 mV)
-(run SO9; release 1.1: 0.091%), an estimate, because it rests on the
-partitions' abstracts. The straps over the partitions are drawn by the
-partitions' own grid and joined to the rest in the channels, and each strap
-is one pin from end to end. The workload draws 41.2 mW in one partition (run
-SO9) and 174.3 mW in the whole block (run SO9, with each partition counted by
-its own run).
+it outside the block's 3%. The partition's static drop is 0.081% of the rail
+(0.97 mV on ``VSS``, run SO10), at a buffer near its south-east corner, so it
+uses little of its share (release 1.2: 0.119%). The top's static drop is
+0.087% (1.04 mV on ``VSS``, run SO10, against 0.105% in release 1.2). It is an
+estimate, because it rests on the partitions' abstracts. The straps over the
+partitions are drawn by the partitions' own grid and joined to the rest in
+the channels, and each strap is one pin from end to end. The workload draws
+41.25 mW in one partition and 174.6 mW in the whole block, with each
+partition counted by its own run (run SO10).
 
 Keep-outs and routing
 ---------------------
@@ -311,35 +322,35 @@ assume abutment.
 Fill and density
 ----------------
 
-Release 1.2 is filled at both levels, and every global density and every
-800 um window of the kit's density rules passes in the sign-off runs of
-both levels (runs SO9 and R3). The chip's fill therefore has nothing to add over the
-block. Each partition fills Metal1 to TopMetal1 in its own layout, TopMetal2
-in the bands between the top's straps, and Activ outside every cell outline
-in its GDS. The top fills the band, the channels and the margins the same
-way, and TopMetal2 between its straps outside the partitions. GatPoly is not
-filled, since it meets the kit's 15% without fill.
+Release 1.3 is filled at both levels as release 1.2 was, and every global
+density and every 800 um window of the kit's density rules passes in the
+sign-off runs of both levels (runs SO10 and R4). The chip's fill therefore
+has nothing to add over the block. Each partition fills Metal1 to TopMetal1
+in its own layout, TopMetal2 in the bands between the top's straps, and Activ
+outside every cell outline in its GDS. The top fills the band, the channels
+and the margins the same way, and TopMetal2 between its straps outside the
+partitions. GatPoly is not filled, since it meets the kit's 15% without fill.
 
 ========== ================ ================ ================ ================ ============
-layer      partition, 1.1   partition, 1.2   top, 1.1         top, 1.2         kit
+layer      partition, 1.2   partition, 1.3   top, 1.2         top, 1.3         kit
 ========== ================ ================ ================ ================ ============
-Activ      31.89%           36.17%           30.76%           36.23%           35 to 55%
-GatPoly    23.47%           19.01%           23.21%           19.23%           at least 15%
-Metal1     25.95%           43.96%           24.55%           41.98%           35 to 60%
-Metal2     13.52%           37.51%           12.32%           37.06%           35 to 60%
-Metal3     16.24%           37.54%           15.25%           36.52%           35 to 60%
-Metal4     16.79%           42.79%           14.44%           42.11%           35 to 60%
-Metal5     13.40%           49.42%           12.63%           47.07%           35 to 60%
-TopMetal1  5.62%            45.27%           5.58%            43.65%           25 to 70%
-TopMetal2  0.00%            37.42%           13.00%           49.30%           25 to 70%
+Activ      36.17%           35.95%           36.23%           36.11%           35 to 55%
+GatPoly    19.01%           19.02%           19.23%           19.25%           at least 15%
+Metal1     43.96%           43.98%           41.98%           42.00%           35 to 60%
+Metal2     37.51%           37.62%           37.06%           37.15%           35 to 60%
+Metal3     37.54%           37.48%           36.52%           36.51%           35 to 60%
+Metal4     42.79%           43.16%           42.11%           42.43%           35 to 60%
+Metal5     49.42%           49.62%           47.07%           47.31%           35 to 60%
+TopMetal1  45.27%           45.25%           43.65%           43.63%           25 to 70%
+TopMetal2  37.42%           37.41%           49.30%           49.29%           25 to 70%
 ========== ================ ================ ================ ================ ============
 
 The figures are the global densities of the kit's density deck in the
-sign-off command's DRC check. Release 1.1's partition was measured on its
-layout rebuilt from its tag (run F2), release 1.1's top by run X1 on release
-1.0's layouts, which carry the same grids and no fill either. The deck gives
-the 800 um windows only as markers, and in release 1.2 none of them is
-under its minimum or over its maximum at either level.
+sign-off command's DRC check, release 1.2's from run SO9 and release 1.3's
+from run SO10. Release 1.1 was handed over without fill, with every layer
+but GatPoly under the kit's minimum (runs F2 and X1). The deck gives the
+800 um windows only as markers, and in release 1.3 none of them is under its
+minimum or over its maximum at either level.
 
 The block's fill stays inside its outline: 2 um inside it on Activ and
 Metal1 to Metal5, and 3 um on TopMetal1 and TopMetal2. The chip's fill must
@@ -361,9 +372,10 @@ in the lanes between the bands, where release 1.1 had them.
 The fill is in the layout database and in the DEF, so the hand-off SPEF of
 each level includes it: 6.8% more net capacitance in the partition and 5.2%
 at the top than without it (run F2). The sign-off command's own extraction
-leaves the fill out, so its timing figures carry no fill capacitance; flat
-timing on the hand-off SPEFs, which does, passed with +0.526 ns of setup and
-+0.087 ns of hold (run SO9).
+still leaves the fill out (tried again with its version 1.6d in run SO10), so
+its timing figures carry no fill capacitance. Flat timing on the hand-off
+SPEFs, which include it, passed with +0.464 ns of setup and +0.087 ns of hold
+(run SO10).
 
 Registers
 ---------
@@ -379,7 +391,10 @@ and 14) is the luma length error, set by a line period of the wrong length
 as before, and now also by a frame cut short by the next ``tuser`` and by
 luma beats after a complete frame. Firmware that read it as a line-length
 error alone will also see it when the frame reader stops in mid-frame or
-switches input.
+switches input. Release 1.3 keeps the map and mends ``stat_flags[1]`` (the
+vector underrun, ``STRIPE_FLAGS`` bits 1, 5, 9 and 13). In earlier releases
+a luma frame without vectors that was cut before its row 0 also set it for
+the rows of the frame before, whose block rows were complete.
 
 Throughput, latency and start-up
 --------------------------------
@@ -396,7 +411,10 @@ loses beats, because the output timing never slips.
 Output row y starts exactly 9,600 cycles after the first beat of frame n+1 row
 y transferred, and its 480 beats follow one every two cycles. The sustained
 workload of the bench measured 2.0 cycles per pixel and a latency of exactly
-9,600 cycles on every row (runs SO9 and R3, at both levels).
+9,600 cycles on every row (runs SO10 and R4, at both levels). Inside a
+partition, ``make partition-latency`` measured 11 cycles from the last read
+of a row's window into a bank to the row's first vector at the partition
+port, which is the most that the specification allows (run SO10).
 
 After power-up the chip brings the block up in this order:
 
@@ -429,7 +447,9 @@ next frame's ``tuser`` at its usual time. Luma beats after a frame's last line
 period are dropped with the same flag. A luma frame that gets no vector frame
 is output on time with unspecified vectors and ``stat_flags[1]``, and the next
 frame pairs as usual. The interface description, section Frames cut short or
-running long, gives the exact rows.
+running long, gives the exact rows. Before release 1.3, a cut after 1 to 926
+beats of a line period wrote the new frame's first line into a slot that a
+row still being sent was reading, so that row could have wrong vectors.
 
 A later commit is applied at line period 4 of the next luma frame, which lies
 between the previous frame's last output row and the next frame's first.
@@ -443,27 +463,30 @@ What was not checked
 --------------------
 
 - The kit's extra DRC rules were left out at both levels, as a release does
-  above 10,000 cells (runs SO9 and R3). Run X3 checked them with the density rules on the
-  same layouts: the partition gave no marker; the top's run, started with one
-  core to keep within the machine's memory, had not ended when this release
-  was tagged, so the extra rules are unchecked on the filled top.
+  above 10,000 cells (runs SO10 and R4). Run X4 checked them on release 1.3's
+  layouts and found no marker in the partition, but its top run had not
+  ended when this release was tagged.
 - The sign-off command's extraction leaves the metal fill out, so its timing
-  figures at both levels carry no fill capacitance. The hand-off SPEF files
-  include it, and flat timing on them stands in (run F2).
+  figures at both levels carry no fill capacitance. Run SO10 tried again with
+  the command's version 1.6d, with the same result. The hand-off SPEF files
+  include the fill, and flat timing on them stands in (run F2).
 - The project's own checks after the top's sign-off (flat timing, the
-  withdrawn-shape scan, scan shift through the 19 chains and the four-state
-  reset simulation) ran in run SO9 at commit 34422ea and passed there; the
-  release runs did not run them again.
+  withdrawn-shape scan, scan shift through the 19 chains, the four-state
+  reset simulation and the partition latency) ran in run SO10 at commit
+  c4457ca and passed there. The release runs did not run them again. The
+  four-state reset simulation now runs on the final netlists of both levels.
+- The partition latency was measured on stripe 0's RTL, for the first pixel
+  of each row, whose window is read last.
 - Only scan shift is constrained and simulated. Capture timing, test patterns
   and fault coverage are left to the chip's test flow.
 - The top's sign-off timing uses the partition's Liberty views, so its
-  figures are estimates: +1.309 ns of setup and +0.111 ns of hold (run SO9).
+  figures are estimates: +1.806 ns of setup and +0.093 ns of hold (run SO10).
   Flat timing across both netlists and both SPEF files, with the fill, passed
-  in both modes at the slow and fast corners, with +0.526 ns of setup and
-  +0.087 ns of hold, both in func (run SO9). The worst setup paths end at
-  ``g_stream[2].u_stream.next_second[1][56]`` in all four stripes, and the
-  worst hold path runs from ``ring_in_valid`` into the ring node's
-  ``ring_out_valid`` register.
+  in both modes at the slow and fast corners, with +0.464 ns of setup and
+  +0.087 ns of hold, both in func (run SO10). The worst setup paths end at
+  ``g_stream[2].u_stream.next_second[0][56]`` in all four stripes, and the
+  worst hold path runs from the commit's ``staging[70]`` into its
+  ``cfg_data[0]`` register.
 - The SRAM fast view is characterized at -55 C and stands in for -40 C, so
   hold figures at the fast corner on bank paths are estimates.
 - IR drop is static only. Dynamic drop and electromigration were not

@@ -9,6 +9,148 @@ cycles and exactly 9,600 cycles after the input row that completes it. Four
 identical partitions (``mvu_stripe``), each with four 512x64 line-store SRAMs
 and a 256x32 candidate field, sit in a row under the top's band of logic.
 
+Release 1.3
+-----------
+
+Release 1.3 is the commit tagged ``release-1.3``. Its layouts were built from
+an empty build folder by ``make signoff SIGNOFF_FLAGS=--record`` in a clean
+checkout of commit c4457ca, which gave SIGNOFF PASS at both levels with the
+kit's density rules checked and passed every project check after them (run
+SO10). The release runs (``signoff run --release``, run R4) judged the same
+layouts at commit d664242, which adds only SO10's recorded figures, and gave
+SIGNOFF PASS at both levels, with the planted faults caught, every recorded
+figure equal to SO10's and one pending row at each level (below).
+
+Release 1.3 mends three faults of the stripe that showed only with frames cut
+short inside a line period (run M6), and measures the partition's latency
+target, which no check covered before. The function is release 1.1's
+wherever frames run whole. The partition changed, so both levels were laid
+out again on the released floorplans, power grids and clock structures.
+
+What changed
+~~~~~~~~~~~~
+
+- A frame whose ``tuser`` comes after 1 to 926 beats of the previous frame's
+  line period t now starts in period t's line slot. It took the next slot,
+  which holds the oldest line of the output row still in progress, a row that
+  is sent, and overwrote it under that row, so the row had wrong vectors
+  wherever its winning candidate read that line. This hit the last row of a
+  whole frame cut in its successor's line period 0 or 1, as well as rows of
+  the cut frame itself.
+- The line schedule's overflow assertion now counts the rows that a cut drops
+  in the same cycle. It fired on every legal cut at beats 1 to 926 of line
+  periods 9 to R-1 with ten rows waiting, so no simulation with assertions got
+  past such a cut. The logic was right.
+- ``stat_flags[1]``, the vector underrun, now judges each row by the block
+  rows of its own luma frame's vector frame. After a luma frame without
+  vectors, cut before its row 0, it was set for the rows of the frame before,
+  whose block rows were complete.
+- ``make partition-latency`` measures the partition's latency on the bench's
+  workload: 11 cycles from the last read of a row's window into a bank to the
+  row's first vector at the partition port, against the requirements' 11.
+- The four-state reset simulation of ``make signoff`` now runs on the final
+  netlists of both levels, with their scan flops, clock trees and repair and
+  hold buffers, as the scan shift does. It took the synthesized netlists
+  before.
+- The interface description and the plan state the rules that these changes
+  touch, and also: the tready outputs rise at the third ``clk`` edge after
+  ``rst_n`` rises, one cycle later than they said; a commit applies at line
+  period 4 of the first frame whose ``tuser`` follows the ``ring_clk`` edge of
+  its request, or of the first later frame that reaches it; the output
+  register and FIFO hold five beats; a core reset returns the stripes to the
+  reset values of ``PENALTY`` and ``FRAME_ROWS`` until the automatic commit;
+  bits outside the register fields read 0; and beats past the last block row
+  have no ``tlast`` check. The design already did all of these.
+- The partition's global route keeps 10% of Metal4's tracks in place of 15%,
+  since the new netlist left two edges one track over beside the SRAM column
+  (run B2). The partition is one site (0.48 um) wider, since the floorplan
+  sizes the core from the synthesized cells, and the top's die grows with it
+  by 1.92 um. Both stay under the locked outline goals. The pins of both
+  abstracts moved with the outline, so the chip takes them from release
+  1.3's LEF.
+- The top's hold ECO stage runs as before, on the new layout, and added 93
+  hold buffers (43 in release 1.2).
+
+Figures against release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Timing is the worst over the modes and the slow, typical and fast corners,
+from the sign-off command unless the row says otherwise; its extraction leaves
+the fill out. Release 1.2's figures are from SO9 and R3, release 1.3's from
+SO10 and R4.
+
+=============================== ======================= ======================= ======================= =======================
+figure                          partition 1.2           partition 1.3           top 1.2                 top 1.3
+=============================== ======================= ======================= ======================= =======================
+logic cells (flops)             24,983 (8,809)          25,218 (8,815)          6,855 (2,419)           6,855 (2,419)
+die (um)                        1,470.24 x 1,954.26     1,470.72 x 1,954.26     6,042.24 x 2,139.48     6,044.16 x 2,139.48
+setup slack                     +0.462 ns               +0.429 ns               +1.309 ns (estimate)    +1.806 ns (estimate)
+hold slack                      +0.092 ns               +0.052 ns               +0.111 ns (estimate)    +0.093 ns (estimate)
+flat timing with the fill,      n/a                     n/a                     +0.526, +0.087 ns       +0.464, +0.087 ns
+setup and hold
+workload power                  41.24 mW                41.25 mW                174.3 mW                174.6 mW
+static IR drop                  0.119%                  0.081%                  0.105%                  0.087%
+wire length                     3,068,156 um            2,992,810 um            1,405,786 um            1,409,400 um
+cells before fill               36,746                  36,565                  10,826                  10,478
+Metal2 density                  37.51%                  37.62%                  37.06%                  37.15%
+Activ density                   36.17%                  35.95%                  36.23%                  36.11%
+partition latency               not measured            11 cycles               n/a                     n/a
+mutants, control mutants        29 of 30, 20 of 20      29 of 30, 20 of 20      28 of 30, 19 of 20      28 of 30, 19 of 20
+coverage, lines and branches    99.84%, 99.39%          99.84%, 99.40%          99.70%, 98.96%          99.70%, 98.97%
+=============================== ======================= ======================= ======================= =======================
+
+The partition's cells are counted after routing, release 1.2's on its layout
+rebuilt from the tag, and the top's in its final layout, with the ECO's hold
+buffers. The partition's worst hold is an input port's path at the fast corner, whose
+budget the top owns, and flat timing across both levels keeps +0.087 ns.
+Every layer's density is in run SO10's record.
+
+What is open or was not checked
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The sign-off command's extraction still leaves the fill out (tried again
+  with its version 1.6d, run SO10), so the pending 'tool:' row of each level
+  stays, and flat timing on the hand-off SPEFs stands in.
+- The outline and pins of both abstracts follow the synthesized area and
+  moved from release 1.2's (59 of the partition's 148 pins and 157 of the
+  top's 220). A chip that placed release 1.2 must take release 1.3's LEF.
+- The partition latency is measured on stripe 0's RTL, for the first pixel
+  of every row, whose window is read last. It counts the cycles between the
+  clock edge that registers the read and the edge that loads the output
+  register; counted as register stages with both ends, the same path is 12.
+- The bench's runs ``dr3_resets`` and ``dr4_gap`` fail in the four-state
+  simulator on both the old and the new RTL, on unknowns that appear to come
+  from never-written bank and field words. The sign-off command runs the
+  bench in two states, where every run passes. The cause was not looked into
+  (run M6).
+- The new cases use 24 and 16 frame rows, not 40, to keep within the runs'
+  time. The bench's runs took 58 to 74 s together in this release's runs,
+  over the 40 s that the sign-off command asks for.
+- The kit's extra DRC rules, which the release runs leave out above 10,000
+  cells, gave no marker in release 1.3's partition (run X4). The top's run,
+  started with four cores once the release runs had ended, had not ended
+  when this commit was made, so the filled top is still unchecked against
+  them.
+- Everything listed for release 1.2 below still holds but for its line on the
+  fill's unchecked timing, which stands as above.
+
+Rebuilding
+~~~~~~~~~~
+
+On a machine with the installed tools that ``tools/README.rst`` names and
+the IHP SG13G2 kit under ``$PDK_ROOT``::
+
+    git checkout release-1.3
+    make signoff
+    signoff run signoff/mvu_stripe.toml --release --out build/release/mvu_stripe
+    signoff run signoff/mvu_top.toml --release --out build/release/mvu_top
+
+rebuilds both levels from synthesis to GDS and hand-off views, signs them
+off, runs the project's checks, and then runs the release bars on the same
+layouts against the figures in ``runs/signoff.csv``. The flow runs at 8
+threads, at which every stage repeats exactly. The clean run took 85 minutes
+on a shared machine (SO10).
+
 Release 1.2
 -----------
 

@@ -334,6 +334,61 @@ Area is the core area; utilization counts cells and macros over the core.
      - 0
      - as SO7
      - 34422ea
+   * - `M6 <m6_cut_rows_in_progress.rst>`_
+     - both
+     - bench cases for rows in progress at a cut, the schedule's assertion
+       and the underrun flag, on the previous and the mended RTL; partition
+       latency run; no layout
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 4e989af, c4457ca
+   * - `B2 <b2_stripe_global_route_13.rst>`_
+     - partition
+     - global route of release 1.3's RTL, overflow 2, then two trials and
+       the flow to its views with Metal4 at 10%
+     - +0.464 (flow)
+     - 0
+     - +0.086 (flow)
+     - 0
+     - 0
+     - 833,225, 52.9%
+     - b3a8dfb
+   * - `SO10 <so10_clean_signoff_13.rst>`_
+     - both (clean run, release 1.3)
+     - sign-off with density, SIGNOFF PASS at both levels; project checks
+       pass, the reset simulation on the final netlists and the partition
+       latency among them
+     - +0.429, +1.806
+     - 0
+     - +0.052, +0.093
+     - 0
+     - 0
+     - 2,874,169, 52.9%; top 12,931,359
+     - c4457ca
+   * - `R4 <r4_release_13.rst>`_
+     - both (release runs, release 1.3)
+     - sign-off ``--release`` with density, SIGNOFF PASS at both levels
+     - +0.429, +1.806
+     - 0
+     - +0.052, +0.093
+     - 0
+     - 0
+     - as SO10
+     - d664242
+   * - `X4 <x4_extra_rules_13.rst>`_
+     - both
+     - the kit's extra and density rules on SO10's layouts
+     - not run
+     - not run
+     - not run
+     - not run
+     - partition 0; top not finished
+     - as SO10
+     - d664242
 
 Verification runs: `M1 <m1_mutants.rst>`_ and `M2 <m2_mutants.rst>`_
 (mutants and coverage at both levels), `G1 <g1_netlist_workload.rst>`_ (the
@@ -342,7 +397,9 @@ workload on the final netlists) and, after release 1.0, `M3
 ``FRAME_ROWS``, and a probe of a never-written field slot) and `M4
 <m4_frame_recovery.rst>`_ (the recovery from frames cut short, release 1.1's
 change, with its bench runs on both RTLs and the rebuilt layouts), and after
-release 1.1 `M5 <m5_bench_build.rst>`_ (the bench's run time and build).
+release 1.1 `M5 <m5_bench_build.rst>`_ (the bench's run time and build),
+and after release 1.2 `M6 <m6_cut_rows_in_progress.rst>`_ (the cases and
+fixes of release 1.3, and the partition latency).
 
 Sign-off runs: `SO1 <so1_stripe_signoff.rst>`_ (the partition, SIGNOFF PASS)
 and `SO2 <so2_top_signoff.rst>`_ (the top) on the first outlines, and the clean
@@ -360,11 +417,15 @@ fills both levels (`F2 <f2_fill_both_levels.rst>`_); `SO8 and SO9
 <so8_clean_signoff_12.rst>`_ are its clean runs with the density rules, SO9
 the one whose top is released and whose figures are in ``signoff.csv``, `R3
 <r3_release_12.rst>`_ its release runs, and `X3 <x3_extra_rules_12.rst>`_ the
-kit's extra rules on its filled layouts.
+kit's extra rules on its filled layouts. Release 1.3 changes the partition's
+RTL (run M6) and lays both levels out again (`B2 <b2_stripe_global_route_13.rst>`_);
+`SO10 <so10_clean_signoff_13.rst>`_ is its clean run, whose figures are now
+in ``signoff.csv``, `R4 <r4_release_13.rst>`_ its release runs, and `X4
+<x4_extra_rules_13.rst>`_ the kit's extra rules on its layouts.
 
 Pictures: ``mvu_stripe_placed.png`` (P4) and ``mvu_top_placed.png`` (T1), made
 by ``scripts/picture.py`` from the placed DEFs, and ``mvu_stripe_routed.png``
-and ``mvu_top_routed.png`` (SO9, release 1.2), made by ``make pictures``
+and ``mvu_top_routed.png`` (SO10, release 1.3), made by ``make pictures``
 from the final DEFs of the clean run, with ``mvu_top_fill_metal2.png``, a
 window of the top's GDS around the first channel with Metal2 (blue) and its
 fill (orange). Macros and partitions are dark, standard cells
