@@ -124,13 +124,11 @@ What is open or was not checked
   bench in two states, where every run passes. The cause was not looked into
   (run M6).
 - The new cases use 24 and 16 frame rows, not 40, to keep within the runs'
-  time. The bench's runs took 58 to 74 s together in this release's runs,
+  time. The bench's runs took 49 to 74 s together in this release's runs,
   over the 40 s that the sign-off command asks for.
 - The kit's extra DRC rules, which the release runs leave out above 10,000
-  cells, gave no marker in release 1.3's partition (run X4). The top's run,
-  started with four cores once the release runs had ended, had not ended
-  when this commit was made, so the filled top is still unchecked against
-  them.
+  cells, gave no marker at either level of release 1.3 (run X4, 47 minutes
+  for the partition and 52 for the top with four cores).
 - Everything listed for release 1.2 below still holds but for its line on the
   fill's unchecked timing, which stands as above.
 

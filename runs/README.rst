@@ -386,7 +386,7 @@ Area is the core area; utilization counts cells and macros over the core.
      - not run
      - not run
      - not run
-     - partition 0; top not finished
+     - 0 at both levels
      - as SO10
      - d664242
 
@@ -402,26 +402,28 @@ and after release 1.2 `M6 <m6_cut_rows_in_progress.rst>`_ (the cases and
 fixes of release 1.3, and the partition latency).
 
 Sign-off runs: `SO1 <so1_stripe_signoff.rst>`_ (the partition, SIGNOFF PASS)
-and `SO2 <so2_top_signoff.rst>`_ (the top) on the first outlines, and the clean
-runs on the final outlines, `SO3 <so3_clean_signoff_failed.rst>`_ (stopped at
-the partition) and `SO4 and SO5 <so4_clean_signoff.rst>`_. The recorded
-figures are in ``signoff.csv``, which the sign-off command writes with
-``--record``. The release runs of release 1.0, on the layouts of SO4 and SO5,
-are `R1 <r1_release.rst>`_. After the release, `SO6 <so6_clean_signoff_m3.rst>`_
-rebuilt both levels from an empty build folder with the bench of M3 and gave
-the same figures. `SO7 <so7_clean_signoff_11.rst>`_ is the clean run of release
-1.1, and wrote both levels' new figures into ``signoff.csv``; `R2
-<r2_release_11.rst>`_ are release 1.1's release runs on SO7's layouts, and
-`X2 <x2_extra_rules_11.rst>`_ ran the kit's extra rules on them. Release 1.2
-fills both levels (`F2 <f2_fill_both_levels.rst>`_); `SO8 and SO9
-<so8_clean_signoff_12.rst>`_ are its clean runs with the density rules, SO9
-the one whose top is released and whose figures are in ``signoff.csv``, `R3
-<r3_release_12.rst>`_ its release runs, and `X3 <x3_extra_rules_12.rst>`_ the
-kit's extra rules on its filled layouts. Release 1.3 changes the partition's
-RTL (run M6) and lays both levels out again (`B2 <b2_stripe_global_route_13.rst>`_);
-`SO10 <so10_clean_signoff_13.rst>`_ is its clean run, whose figures are now
-in ``signoff.csv``, `R4 <r4_release_13.rst>`_ its release runs, and `X4
-<x4_extra_rules_13.rst>`_ the kit's extra rules on its layouts.
+and `SO2 <so2_top_signoff.rst>`_ (the top) on the first outlines, and the
+clean runs on the final outlines, `SO3 <so3_clean_signoff_failed.rst>`_
+(stopped at the partition) and `SO4 and SO5 <so4_clean_signoff.rst>`_. The
+recorded figures are in ``signoff.csv``, which the sign-off command writes
+with ``--record``. The release runs of release 1.0, on the layouts of SO4 and
+SO5, are `R1 <r1_release.rst>`_. After the release, `SO6
+<so6_clean_signoff_m3.rst>`_ rebuilt both levels from an empty build folder
+with the bench of M3 and gave the same figures. `SO7
+<so7_clean_signoff_11.rst>`_ is the clean run of release 1.1, and wrote both
+levels' new figures into ``signoff.csv``; `R2 <r2_release_11.rst>`_ are
+release 1.1's release runs on SO7's layouts, and `X2 <x2_extra_rules_11.rst>`_
+ran the kit's extra rules on them. Release 1.2 fills both levels (`F2
+<f2_fill_both_levels.rst>`_); `SO8 and SO9 <so8_clean_signoff_12.rst>`_ are
+its clean runs with the density rules, SO9 the one whose top is released and
+whose figures are in ``signoff.csv``, `R3 <r3_release_12.rst>`_ its release
+runs, and `X3 <x3_extra_rules_12.rst>`_ the kit's extra rules on its filled
+layouts. Release 1.3 changes the partition's RTL (run M6) and lays both levels
+out again (`B2 <b2_stripe_global_route_13.rst>`_); `SO10
+<so10_clean_signoff_13.rst>`_ is its clean run, whose figures are now in
+``signoff.csv``, `R4 <r4_release_13.rst>`_ its release runs, and `X4
+<x4_extra_rules_13.rst>`_ the kit's extra rules on its layouts, clean at both
+levels.
 
 Pictures: ``mvu_stripe_placed.png`` (P4) and ``mvu_top_placed.png`` (T1), made
 by ``scripts/picture.py`` from the placed DEFs, and ``mvu_stripe_routed.png``

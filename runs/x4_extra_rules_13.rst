@@ -25,4 +25,10 @@ Top ``mvu_top``: a first start with ``-j 2`` beside the top's release run
 ran the extra rules as one process, which had not ended after 36 minutes. It
 was stopped once the release run had ended and started again alone with
 ``-j 4`` at 13:09, which splits the extra rules into six parts, four at a
-time, in about 4 GB. It had not ended when this record was written.
+time, in about 4 GB, and passed in 52 minutes::
+
+    PASS  drc          3 of 3 items passed, 3101 s
+
+All six parts end with "Number of DRC errors for maximum rule set: 0", and
+the main and density rules give no marker, so the filled top breaks none of
+the kit's rules (the partitions are judged by their own run).
