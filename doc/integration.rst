@@ -464,28 +464,31 @@ What was not checked
 
 - The kit's extra DRC rules were left out at both levels, as a release does
   above 10,000 cells (runs SO10 and R4). Run X4 checked them on release 1.3's
-  layouts and found no marker at either level. - The sign-off command's
-  extraction leaves the metal fill out, so its timing figures at both levels
-  carry no fill capacitance. Run SO10 tried again with the command's version
-  1.6d, with the same result. The hand-off SPEF files include the fill, and
-  flat timing on them stands in (run F2). - The project's own checks after the
-  top's sign-off (flat timing, the withdrawn-shape scan, scan shift through
-  the 19 chains, the four-state reset simulation and the partition latency)
-  ran in run SO10 at commit c4457ca and passed there. The release runs did not
-  run them again. The four-state reset simulation now runs on the final
-  netlists of both levels. - The partition latency was measured on stripe 0's
-  RTL, for the first pixel of each row, whose window is read last. - Only scan
-  shift is constrained and simulated. Capture timing, test patterns and fault
-  coverage are left to the chip's test flow. - The top's sign-off timing uses
-  the partition's Liberty views, so its figures are estimates: +1.806 ns of
-  setup and +0.093 ns of hold (run SO10). Flat timing across both netlists and
-  both SPEF files, with the fill, passed in both modes at the slow and fast
-  corners, with +0.464 ns of setup and +0.087 ns of hold, both in func (run
-  SO10). The worst setup paths end at
+  layouts and found no marker at either level.
+- The sign-off command's extraction leaves the metal fill out, so its timing
+  figures at both levels carry no fill capacitance. Run SO10 tried again with
+  the command's version 1.6d, with the same result. The hand-off SPEF files
+  include the fill, and flat timing on them stands in (run F2).
+- The project's own checks after the top's sign-off (flat timing, the
+  withdrawn-shape scan, scan shift through the 19 chains, the four-state
+  reset simulation and the partition latency) ran in run SO10 at commit
+  c4457ca and passed there. The release runs did not run them again. The
+  four-state reset simulation now runs on the final netlists of both levels.
+- The partition latency was measured on stripe 0's RTL, for the first pixel
+  of each row, whose window is read last.
+- Only scan shift is constrained and simulated. Capture timing, test patterns
+  and fault coverage are left to the chip's test flow.
+- The top's sign-off timing uses the partition's Liberty views, so its
+  figures are estimates: +1.806 ns of setup and +0.093 ns of hold (run SO10).
+  Flat timing across both netlists and both SPEF files, with the fill, passed
+  in both modes at the slow and fast corners, with +0.464 ns of setup and
+  +0.087 ns of hold, both in func (run SO10). The worst setup paths end at
   ``g_stream[2].u_stream.next_second[0][56]`` in all four stripes, and the
   worst hold path runs from the commit's ``staging[70]`` into its
-  ``cfg_data[0]`` register. - The SRAM fast view is characterized at -55 C and
-  stands in for -40 C, so hold figures at the fast corner on bank paths are
-  estimates. - IR drop is static only. Dynamic drop and electromigration were
-  not checked. - The block was timed against the assumed drivers, loads and
-  budgets above, not against the chip's real neighbours.
+  ``cfg_data[0]`` register.
+- The SRAM fast view is characterized at -55 C and stands in for -40 C, so
+  hold figures at the fast corner on bank paths are estimates.
+- IR drop is static only. Dynamic drop and electromigration were not
+  checked.
+- The block was timed against the assumed drivers, loads and budgets above,
+  not against the chip's real neighbours.
